@@ -1,0 +1,522 @@
+.. ======================================================================
+.. spec.rst                     Zincite-MIB engine specification
+.. ======================================================================
+
+=====================================
+Zincite-MIB Statistics Engine
+=====================================
+
+1 Design
+========
+
+Zincite-MIB is the port MIB statistics engine of a 12.8 Tb/s Ethernet
+switch. One engine serves eight 100GbE ports. Each port delivers an RX and a
+TX status vector for every frame, so the engine takes sixteen status
+streams. Vectors are decoded into counter increments, merged per stream,
+and added to 56-bit counters that are stored with SEC-DED check bits in
+SRAM. A management port reads and clears counters.
+
+The design has two levels. The top level ``mib_engine`` contains four
+intake units with their FIFOs, four combiners, a 4x4 crossbar and the
+register port. The partition ``mib_bank`` holds one quarter of the counters
+and is placed four times (``u_bank0`` to ``u_bank3``). The process is ASAP7
+and the core clock ``clk`` runs at 1.0 GHz at the SS corner. The register
+port runs on ``mgmt_clk`` at 250 MHz, asynchronous to ``clk``.
+
+2 Status vectors
+================
+
+2.1 Vector layout
+-----------------
+
+A status vector is 48 bits wide. Its fields are listed below.
+
+========  ============  ==================================================
+Bits      Field         Meaning
+========  ============  ==================================================
+13:0      length        frame length in bytes, 0 to 16383
+15:14     cast          0 unicast, 1 multicast, 2 broadcast, 3 reserved
+18:16     priority      priority 0 to 7
+21:19     queue         queue 0 to 7
+24:22     size_class    size class 0 to 7 (section 2.2)
+28:25     errors        error flags, one bit per error kind (section 2.2)
+47:29     reserved      driven as zero
+========  ============  ==================================================
+
+A vector whose reserved field is not zero is counted as carrying error
+kind 3, in addition to its own error flags. Cast value 3 is counted in no
+cast slot. Every vector counts in the total, size class, priority and
+queue slots, whatever its error flags.
+
+2.2 Size classes and error kinds
+--------------------------------
+
+The MAC assigns the size class and the error flags. The engine does not
+check the size class against the length. The classes and kinds are listed
+below.
+
+=====  ======================  =====  ==================================
+Class  Frame length (bytes)    Kind   Error
+=====  ======================  =====  ==================================
+0      below 64 (undersize)    0      FCS error
+1      64                      1      length error (runt or oversize)
+2      65 to 127               2      alignment or symbol error
+3      128 to 255              3      other error, or reserved bits set
+4      256 to 511
+5      512 to 1023
+6      1024 to 1518
+7      1519 and above
+=====  ======================  =====  ==================================
+
+2.3 Streams
+-----------
+
+Streams 0 to 7 are the RX vectors of ports 0 to 7 (``rx_status_*[p]``) and
+streams 8 to 15 the TX vectors of ports 0 to 7 (``tx_status_*[p]``). The
+data of port p occupies bits 48p+47 to 48p of ``rx_status_data`` or
+``tx_status_data``. Intake unit i serves streams 4i to 4i+3, so intakes 0
+and 1 take RX and intakes 2 and 3 take TX.
+
+2.4 Traffic contract
+--------------------
+
+Every ``*_status_ready`` stays high, once the engine is up, while each
+stream keeps to the contract below. This covers every mix of cast,
+priority, queue, size class and errors.
+
+- Vectors of one stream are at least 6 cycles apart.
+- Each stream carries on average at most 14 bytes of frame length per
+  cycle over any window of 1024 cycles.
+
+A 64-byte stream at 100 Gb/s sends one vector every 6.72 cycles, since a
+frame and its 20 bytes of preamble and gap take 6.72 ns. The engine also
+holds ready high with all sixteen streams at a steady 6-cycle spacing.
+A stream whose vectors break the contract can see ready low. The engine
+never drops a vector that it has accepted.
+
+3 Counters
+==========
+
+3.1 Counter map
+---------------
+
+Each vector updates exactly four counter rows, one in each bank. The row
+index within every bank is the stream number. The slot assignment is
+listed below, where L is the vector's length.
+
+=====  ============================  ====================================
+Bank   Slot                          Increment per vector
+=====  ============================  ====================================
+0      0                             1 (total frames)
+0      1, 2, 3                       1 in slot 1 + cast, if cast < 3
+0      4 to 11                       1 in slot 4 + size_class
+0      12 to 15                      1 in slot 12 + k for each error kind k
+1      0                             L (total octets)
+1      1, 2, 3                       L in slot 1 + cast, if cast < 3
+1      4 to 11                       L in slot 4 + size_class
+1      12 to 15                      L in slot 12 + k for each error kind k
+2      2p, 2p + 1                    1 in slot 2p and L in slot 2p + 1,
+                                     for p = priority
+3      2q, 2q + 1                    1 in slot 2q and L in slot 2q + 1,
+                                     for q = queue
+=====  ============================  ====================================
+
+Slots of bank 0, and the even slots of banks 2 and 3, count frames. Slots
+of bank 1, and the odd slots of banks 2 and 3, count octets.
+
+3.2 The SLOTS parameter
+-----------------------
+
+The package parameter ``SLOTS`` (12 to 16) sets the number of slots per
+row. Slots ``SLOTS`` to 15 are removed in every bank: their increments are
+dropped, and a read of them returns zero with a zero syndrome. At 12 the
+engine drops the four error-kind frame counters (bank 0), the four
+error-kind octet counters (bank 1), and the counters of priorities 6 and 7
+(bank 2) and of queues 6 and 7 (bank 3). The value chosen for this design
+is given in section 9.
+
+3.3 Rows
+--------
+
+Rows 0 to 15 hold counters. Rows 16 to 63 exist because 64 words is the
+smallest depth of the library's SRAM. They are cleared by the reset sweep,
+never incremented, and read as zero unless a flip is injected there.
+
+3.4 Counter width and wrap
+--------------------------
+
+A counter is 56 bits wide and wraps modulo 2^56.
+
+4 Register port
+===============
+
+4.1 Address map
+---------------
+
+The register address is 12 bits wide. Its fields are listed below.
+
+=======  =======  ===============================
+Bits     Field    Range
+=======  =======  ===============================
+11:10    bank     0 to 3
+9:4      row      0 to 63 (stream for 0 to 15)
+3:0      slot     0 to 15
+=======  =======  ===============================
+
+Every address is valid. Rows 16 to 63 and slots at or above ``SLOTS``
+read as zero.
+
+4.2 Handshake
+-------------
+
+The port uses a four-phase request and acknowledge handshake on
+``mgmt_clk``. All inputs are sampled and all outputs are driven on the
+rising edge of ``mgmt_clk``.
+
+1. The host raises ``reg_req`` with ``reg_addr`` and ``reg_clear``, and
+   holds all three until ``reg_ack`` is high.
+2. The engine raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``, and
+   holds all three until ``reg_req`` is low.
+3. The host lowers ``reg_req``. The engine lowers ``reg_ack`` one
+   ``mgmt_clk`` cycle after it samples ``reg_req`` low.
+4. The host may raise ``reg_req`` again once it samples ``reg_ack`` low.
+
+A request with ``reg_clear`` high returns the counter and sets it to zero
+in the same row access. No increment is lost or counted twice by a read
+with clear (section 5.4).
+
+4.3 Error flag
+--------------
+
+``reg_error`` is high when the slot's stored word had a nonzero syndrome.
+Its meaning is listed below.
+
+========================================  =============  ==============
+Stored word                               reg_rdata      reg_error
+========================================  =============  ==============
+no error                                  count          0
+single error (data or check bit)          corrected      1
+uncorrectable (poisoned slot, 5.3)        data as read   1
+slot forwarded without a mark (5.2)       count          0
+slot forwarded with a mark                data as read   1
+========================================  =============  ==============
+
+A single error is corrected in the SRAM by the access itself, so a second
+read of that slot returns ``reg_error`` low. An uncorrectable slot keeps
+returning ``reg_error`` high until a read with clear writes it as zero
+with valid check bits.
+
+4.4 Read latency
+----------------
+
+The core side counts a read from its request register (cycle 0). The
+response is captured in the return register exactly 6 core cycles later
+for every bank and frame phase, within the limit of 7. The cycles are
+listed below.
+
+=======  ===============================================================
+Cycle    Event
+=======  ===============================================================
+0        top's request register
+1        bank request register (``req_valid`` high at the bank)
+2 or 3   SRAM read in the next read cycle of the bank's frame
+3 or 4   corrected row register
+5        bank response register (``rsp_valid`` high at the bank)
+6        top's return register
+=======  ===============================================================
+
+The whole access, from ``reg_req`` sampled high to ``reg_ack`` high, takes
+between 4 and 7 ``mgmt_clk`` cycles. One access takes about 30 core cycles
+including the return to idle.
+
+5 Counter bank
+==============
+
+5.1 Bank pipeline
+-----------------
+
+A bank receives delta vectors into a three-entry input queue. Each entry
+holds a row (6 bits) and sixteen 14-bit deltas, delta k in bits 14k+13
+to 14k of ``delta_data``. An entry is freed in the cycle its row is read,
+and the bank then returns one credit on ``delta_credit``.
+
+The four SRAMs of a bank share one row address. Slot s is stored in SRAM
+s mod 4, at bits 64(s div 4)+63 to 64(s div 4) of that SRAM's word. A
+slot word holds the counter in bits 55:0 and the check bits in 63:56.
+
+The SRAMs alternate between read cycles and write cycles in a fixed frame
+of two cycles, so a bank completes a row update every 2 cycles. The
+stages are listed below, counted from the clock edge at which the SRAM
+samples the read.
+
+=====  =====  =================================================================
+Stage  Edge   Work
+=====  =====  =================================================================
+B0     -1     select the queue head or a register request (the request wins)
+B1     0      SRAM read of the row, queue entry freed
+B2     1      syndrome and correction of every slot, forwarding select,
+              into the current-row register
+B3     2      add the sixteen deltas (or clear the addressed slot), into the
+              sum register
+B4     3      encode check bits and SRAM write of the row
+=====  =====  =================================================================
+
+5.2 Forwarding
+--------------
+
+An update that reads a row two cycles after the previous update of the
+same row would read stale data, because that write happens one cycle
+later. B2 then takes the previous update's sum register in place of the
+corrected SRAM data. No other case needs forwarding. A slot taken from the
+sum register reports a zero syndrome unless it carries the poison mark.
+
+5.3 ECC
+-------
+
+Each slot is protected by a Hsiao SEC-DED code over 56 data bits with 8
+check bits. The column of data bit i is the i-th smallest 8-bit value with
+exactly three bits set (0x07, 0x0B, 0x0D, 0x0E, 0x13, and so on, to 0xE0
+for bit 55). Check bit j is the XOR of the data bits whose column has bit
+j set. The syndrome is the stored check bits XOR the check bits computed
+from the stored data. A syndrome equal to a data column flips that data
+bit, a syndrome with one bit set is a check-bit error, and every other
+nonzero syndrome is uncorrectable.
+
+A slot with an uncorrectable syndrome is poisoned: it skips its add, and
+B4 writes back its 64 bits exactly as they were read, so the error stays
+visible until a read with clear removes it. Its increments are lost
+meanwhile. The mark travels with a forwarded row. A register read reports
+the syndrome of the slot's stored word, zero for a forwarded slot without
+the mark. A register read writes the whole row back corrected.
+
+5.4 Requests meeting on one row
+-------------------------------
+
+A register request and delta vectors of the same row are applied in the
+order in which the bank reads them. The request wins the next read cycle
+after it reaches the bank. A read returns every increment of updates read
+before it, and a read with clear removes exactly those. Increments that are
+still in a FIFO, a combiner or the crossbar when the request is made are
+counted after it. Across any sequence of reads with clear, every accepted
+increment appears in exactly one cleared value or in the final count.
+
+5.5 Reset sweep
+---------------
+
+After reset the bank writes every row with zero data and valid check bits
+(all zero), one row per cycle, since nothing is read during the sweep. The
+sweep takes 64 cycles. The bank then returns its first three credits, in
+three consecutive cycles.
+
+6 Top level
+===========
+
+6.1 Intake
+----------
+
+An intake holds one input register per stream and writes it into its FIFO
+(a two-port 64x64 SRAM, 16 entries per stream, stream j of the intake at
+addresses 16j to 16j+15) by round robin, so a held vector waits at most 4
+cycles. A stream's ``ready`` is low while its FIFO and input register
+together hold 15 vectors or more, and while the engine is not up.
+
+6.2 Combiner
+------------
+
+A stream becomes eligible when its FIFO holds eight vectors, or when its
+age timer reaches the flush limit of 256 cycles. The age timer counts
+cycles while the stream holds at least one vector. It restarts at zero
+when a batch of the stream is selected, and stays at zero while the stream
+is empty. Eligible streams are served by round robin.
+
+A batch takes up to eight vectors, the number the stream holds when it is
+selected, one per cycle. It closes early when the next vector's length
+would take the total octet delta above 16383, and that vector waits for
+the next batch. The combiner decodes each vector into the four row deltas
+of section 3.1, in 4-bit frame and 14-bit octet accumulators, widened to
+14 bits in the delta vector. A finished batch moves to an output buffer,
+and the combiner sends its four delta vectors to banks c, c+1, c+2, c+3
+(modulo 4) in that order, while it reads the next batch.
+
+6.3 Crossbar
+------------
+
+Each of the four crossbar outputs has a round-robin arbiter over the
+combiners, a credit counter of 0 to 3, and an output register that drives
+the bank's ``delta_*`` ports. The path from the output register to the
+bank's input queue is one cycle. A counter starts at zero after reset and
+counts the bank's credits.
+
+6.4 Register port, core side
+----------------------------
+
+The core side takes no request until every bank has returned its first
+credit. It holds one request at a time in its request register, sends it
+to the addressed bank, and captures the bank's response in its return
+register 6 cycles later. All banks share this in-order return path.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The clocks are listed below. The two clocks are asynchronous.
+
+==========  ===========  ===========  ======================================
+Clock       func         shift        Logic
+==========  ===========  ===========  ======================================
+clk         1.0 ns       10 ns        banks, intakes, combiners, crossbar,
+                                      core side of the register port
+mgmt_clk    4.0 ns       10 ns        management side of the register port
+==========  ===========  ===========  ======================================
+
+7.2 Crossings
+-------------
+
+The management side raises an internal request level, with the address
+and clear held in its own registers. The core side synchronizes the level
+in two stages and then captures the held address. The core side answers
+with a done level and holds the response in its own register, and the
+management side synchronizes the done level in two stages and then
+captures the held response. Each level returns to zero before the next
+request, so the exchange is four-phase.
+
+7.3 Resets
+----------
+
+Each clock has its own active-low reset input, ``rst_n`` and
+``mgmt_rst_n``. Each is synchronized in two stages in its own domain and
+then applied synchronously. The effects of each reset alone are listed
+below.
+
+===========  ====================================================================
+Reset        Effect
+===========  ====================================================================
+rst_n        Clears the FIFOs, combiners, crossbar and the core side of the
+             register port, and resets the banks, whose sweep sets every
+             counter to zero. Ready is low from the reset until the engine
+             is up. A request held on the register port is served after the
+             reset and returns zero, unless its response was captured before
+             the reset, in which case that response is returned. Either
+             way the request gets exactly one acknowledge.
+mgmt_rst_n   Clears the management side of the register port. ``reg_ack``
+             is low during the reset and requests are ignored. A core
+             access in flight completes, and its response is discarded.
+             Counters keep their values. A read with clear cut short by the
+             reset may or may not have cleared its counter, and the request
+             repeated after the reset returns the value at that time.
+===========  ====================================================================
+
+The minimum lengths are listed below. The management reset must outlast
+a core access already in flight, so that the first access after it cannot
+take a stale done level as its acknowledge.
+
+=============  =========================  =================================
+Reset          Minimum low time           Reason
+=============  =========================  =================================
+rst_n          4 ``clk`` cycles           two synchronizer stages, the core
+                                          reset register and the bank's own
+mgmt_rst_n     8 ``mgmt_clk`` cycles      outlasts a core access in flight
+=============  =========================  =================================
+
+7.4 Reset release
+-----------------
+
+Counting from edge R, the first ``clk`` edge that samples ``rst_n`` high,
+the engine comes up as listed below.
+
+=========  =============================================================
+Edge       Event
+=========  =============================================================
+R+1        synchronized core reset released
+R+2        core reset register released, bank ``rst_n`` high
+R+3        bank reset register released
+R+4..R+67  sweep writes rows 0 to 63
+R+68..70   ``delta_credit`` high in three consecutive cycles
+R+69       crossbar counters take the first credit, engine up
+R+70       every ``*_status_ready`` rises, core side takes requests
+=========  =============================================================
+
+The first vector can be accepted at edge R+71. In reset assertion, ready
+falls one edge before the logic behind it enters reset, so no transfer is
+accepted while that logic is in reset.
+
+8 Test and clock gating
+=======================
+
+Every flip-flop is a scan flip-flop. The scan ports are ``scan_en``,
+``scan_in`` and ``scan_out``, 4 chains at ``mib_bank`` and 20 at
+``mib_engine``. Top chains 0 to 15 are the banks' chains (bank k, chain j
+at top chain 4k + j), chains 16 to 18 hold the top's ``clk`` registers and
+chain 19 its ``mgmt_clk`` registers. Chains never mix clock domains. In
+the RTL the scan outputs are tied low and the chains are stitched after
+placement.
+
+Clock gating uses one integrated clock gate wrapper, with its test enable
+on ``scan_en``. Wide data registers and every SRAM clock pin are gated by
+their valid. Control state either stays on the ungated clock or has the
+synchronized reset and the sweep in its gate enable.
+
+9 Sizing
+========
+
+``SLOTS`` is set from the first synthesis to come nearest 24,000 cells per
+bank. The counts and the choice are recorded in the run records.
+
+10 Ports
+========
+
+10.1 mib_engine
+---------------
+
+The ports of the top level are listed below. Widths are in bits.
+
+=====================  ======  ====  =====  ==================================
+Port                   Width   Dir   Edge   Timing
+=====================  ======  ====  =====  ==================================
+rx_status_valid        8       in    west   500 ps input delay on clk
+rx_status_ready        8       out   west   550 ps output delay on clk
+rx_status_data         384     in    west   500 ps input delay on clk
+tx_status_valid        8       in    east   as RX
+tx_status_ready        8       out   east   as RX
+tx_status_data         384     in    east   as RX
+reg_req                1       in    south  1.6 ns on mgmt_clk
+reg_clear              1       in    south  1.6 ns on mgmt_clk
+reg_addr               12      in    south  1.6 ns on mgmt_clk
+reg_ack                1       out   south  1.6 ns on mgmt_clk
+reg_rdata              56      out   south  1.6 ns on mgmt_clk
+reg_error              1       out   south  1.6 ns on mgmt_clk
+clk, mgmt_clk          1 each  in    south  clocks
+rst_n, mgmt_rst_n      1 each  in    south  asynchronous, active low
+scan_en                1       in    south  2.0 ns on 10 ns in shift
+scan_in, scan_out      20 each in,   south  2.0 ns on 10 ns in shift
+                               out
+=====================  ======  ====  =====  ==================================
+
+10.2 mib_bank
+-------------
+
+The ports of the bank partition are listed below. Every input is sampled
+and every output is driven by a register on the rising edge of ``clk``,
+except ``rst_n``, which is the top's synchronized core reset.
+
+=============  =====  ====  ====================================================
+Port           Width  Dir   Function
+=============  =====  ====  ====================================================
+clk            1      in    core clock
+rst_n          1      in    synchronous reset, active low
+delta_valid    1      in    a delta vector is present (needs a credit)
+delta_row      6      in    counter row
+delta_data     224    in    sixteen 14-bit deltas, slot k in bits 14k+13:14k
+delta_credit   1      out   one entry of the input queue was freed
+req_valid      1      in    register request, one cycle
+req_clear      1      in    read with clear
+req_row        6      in    row
+req_slot       4      in    slot
+rsp_valid      1      out   response, one cycle, 5 cycles after ``req_valid``
+rsp_data       64     out   syndrome in 63:56, counter in 55:0
+scan_en        1      in    scan shift enable
+scan_in        4      in    scan chain inputs
+scan_out       4      out   scan chain outputs
+=============  =====  ====  ====================================================
