@@ -86,7 +86,7 @@ priority, queue, size class and errors.
 
 - Vectors of one stream are at least 6 cycles apart.
 - Each stream carries on average at most 14 bytes of frame length per
-  cycle over any window of 1024 cycles.
+  cycle over any window of 2048 cycles.
 
 A 64-byte stream at 100 Gb/s sends one vector every 6.72 cycles, since a
 frame and its 20 bytes of preamble and gap take 6.72 ns. The engine also
@@ -177,8 +177,8 @@ rising edge of ``mgmt_clk``.
    holds all three until ``reg_ack`` is high.
 2. The engine raises ``reg_ack`` with ``reg_rdata`` and ``reg_error``, and
    holds all three until ``reg_req`` is low.
-3. The host lowers ``reg_req``. The engine lowers ``reg_ack`` one
-   ``mgmt_clk`` cycle after it samples ``reg_req`` low.
+3. The host lowers ``reg_req``. The engine lowers ``reg_ack`` at the
+   edge at which it samples ``reg_req`` low.
 4. The host may raise ``reg_req`` again once it samples ``reg_ack`` low.
 
 A request with ``reg_clear`` high returns the counter and sets it to zero
@@ -317,8 +317,11 @@ three consecutive cycles.
 An intake holds one input register per stream and writes it into its FIFO
 (a two-port 64x64 SRAM, 16 entries per stream, stream j of the intake at
 addresses 16j to 16j+15) by round robin, so a held vector waits at most 4
-cycles. A stream's ``ready`` is low while its FIFO and input register
-together hold 15 vectors or more, and while the engine is not up.
+cycles. A stream's ``ready`` is low while its input register holds a
+vector that is not yet written into the FIFO, while its FIFO and input
+register together hold 15 vectors or more, and while the engine is not
+up. Under the traffic contract the input register is always free again
+before the next vector, so ready is low only between vectors.
 
 6.2 Combiner
 ------------
@@ -490,16 +493,17 @@ reg_error              1       out   south  1.6 ns on mgmt_clk
 clk, mgmt_clk          1 each  in    south  clocks
 rst_n, mgmt_rst_n      1 each  in    south  asynchronous, active low
 scan_en                1       in    south  2.0 ns on 10 ns in shift
-scan_in, scan_out      20 each in,   south  2.0 ns on 10 ns in shift
-                               out
+scan_in                20      in    south  2.0 ns on 10 ns in shift
+scan_out               20      out   south  2.0 ns on 10 ns in shift
 =====================  ======  ====  =====  ==================================
 
 10.2 mib_bank
 -------------
 
 The ports of the bank partition are listed below. Every input is sampled
-and every output is driven by a register on the rising edge of ``clk``,
-except ``rst_n``, which is the top's synchronized core reset.
+and every output is driven by a register on the rising edge of ``clk``.
+``rst_n`` is the top's synchronized core reset, and the bank registers it
+once more.
 
 =============  =====  ====  ====================================================
 Port           Width  Dir   Function
@@ -520,3 +524,321 @@ scan_en        1      in    scan shift enable
 scan_in        4      in    scan chain inputs
 scan_out       4      out   scan chain outputs
 =============  =====  ====  ====================================================
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The die of ``mib_engine`` is a square of 292 x 292 um. The four banks fill
+the quadrants, and the spine of FIFOs, combiners and crossbar runs from
+west to east between the north and south pairs. Plain channels of 12 um
+separate the two banks of each pair. The outline adds up in both
+directions, since 140 + 12 + 140 = 292 um across and 130 + 32 + 130 =
+292 um up. The regions are listed below, with the lower-left corner of
+each in die coordinates.
+
+===============  ==========  ==========  ===========  ===========
+Region           Size (um)   Corner      Orientation  Pin edge
+===============  ==========  ==========  ===========  ===========
+u_bank0 (NW)     140 x 130   0, 162      R0           south
+u_bank1 (NE)     140 x 130   152, 162    MY           south
+u_bank2 (SW)     140 x 130   0, 0        MX           north
+u_bank3 (SE)     140 x 130   152, 0      R180         north
+spine            292 x 32    0, 130
+north channel    12 x 130    140, 162
+south channel    12 x 130    140, 0
+===============  ==========  ==========  ===========  ===========
+
+Every bank thus faces the spine with its pin edge. The regions cover the
+die exactly, since 4 x 18,200 + 9,344 + 2 x 1,560 = 85,264 um2.
+
+The RX intakes, their FIFOs and combiners are placed in the west half of
+the spine, and the TX units mirror them in the east half. The crossbar and
+the core side of the register port are placed at the centre. The
+management side of the register port is placed on the south side of the
+spine centre, at the head of the south channel.
+
+11.2 Die pins
+-------------
+
+The pins of ``mib_engine`` are listed below by edge.
+
+=======  =================================  ====  =========
+Edge     Ports                              Pins  Layers
+=======  =================================  ====  =========
+west     ``rx_status_*``                    400   M4, M6
+east     ``tx_status_*``                    400   M4, M6
+south    ``reg_*``, clocks, resets, scan    117   M5, M7
+=======  =================================  ====  =========
+
+Each side edge carries 8 x 49 + 8 = 400 pins, which are the valid bit and
+48 data bits of every port and its ready. They land at the mouth of the
+spine, which is 32 um high. At a spacing of two tracks the mouth holds
+333 pins on M4 (48 nm pitch), which is too few alone, and 250 on M6
+(64 nm pitch). Together the two layers offer 583 sites, and the 400 pins
+take 69% of them. Pins that do not fit beside the spine's supply straps
+are spread on M6 along the side edges of the adjoining banks, which offer
+about 1,000 sites each over 130 um.
+
+The south pins are the 72 of the register port, 4 clocks and resets, and
+41 scan pins. They land at the mouth of the south channel, whose 12 um
+hold 125 sites on M5 and 93 on M7 at two-track spacing. The 117 pins take
+54% of them, and their wires run up the channel.
+
+11.3 Bank pins
+--------------
+
+The 320 signal pins of ``mib_bank`` are on M5. They lie in the half of
+the pin edge nearer the die centre, so each of the four placements sees
+the same distance to the crossbar. That half is 70 um long and holds 729
+sites at two-track spacing, of which the pins take 44%. The ``clk`` pin
+sits at the inner end of the pin edge.
+
+11.4 Bank interior
+------------------
+
+Inside ``mib_bank``, seen at R0, two SRAMs are stacked against the west
+edge at MY with their pins facing east, and two against the east edge at
+R0 with their pins facing west. All four are flush with the north edge.
+The macros take 2 x 46.8 = 93.6 um of the height and 2 x 33.25 = 66.5 um
+of the width. The column of 73.5 um between them holds each SRAM's slot
+datapaths beside its pins. The band of 36.4 um along the pin edge holds
+the input queue, the control and the response register.
+
+The area of the bank is divided as listed below. The SRAM figures rest on
+the macros' abstract views and are estimates.
+
+=======================================  ==========  =========
+Item                                     Area (um2)  Share
+=======================================  ==========  =========
+partition                                18,200      100%
+four SRAMs (estimate)                    6,224       34.2%
+all placed objects at 53% utilization    9,646       53.0%
+left for standard cells and taps         3,422       18.8%
+=======================================  ==========  =========
+
+At 53% utilization each of about 24,000 cells may take 0.14 um2. The
+average cell of this mix of flip-flops, adders and multiplexers is
+estimated at 0.10 to 0.12 um2, so 24,000 cells take 2,400 to 2,880 um2
+and leave 19% to 43% of headroom. Well taps take under 100 um2. The
+outline is set again from the first full pass to reach 53%.
+
+The spine holds the four FIFO macros (936 um2, estimate) and the top's
+17,000 cells (1,700 to 2,040 um2 at the same estimate). Together they fill
+28% to 32% of the spine's 9,344 um2, which leaves room for the repeaters
+of the delta and response buses. The FIFO macros are 28 um high and fit
+the spine.
+
+11.5 Layers and power grid
+--------------------------
+
+The layers of each level are listed below.
+
+============  =================================  ==================================
+Level         Signal layers                      Supply
+============  =================================  ==================================
+mib_bank      M1 to M5                           grid ending in M5 straps, which
+                                                 are the supply pins
+mib_engine    M1 to M7, crossing the banks on    M8 and M9 mesh, reaching the
+              M6 and M7                          banks' straps and the spine's
+                                                 rails through M6 and M7
+============  =================================  ==================================
+
+For the static drop analysis the top is fed from bumps on a 50 um grid for
+each rail, with the VDD and VSS grids offset by half a pitch. No point of
+the die is then farther than about 35 um from a bump of each rail.
+
+12 Clocking
+===========
+
+12.1 Core clock
+---------------
+
+``clk`` enters at the south edge at the mouth of the south channel and
+runs 146 um up the channel to a root at the die centre. Each bank's
+``clk`` pin sits at the inner end of its pin edge, 6 um across and 16 um
+up or down from the root, so the four pins are equidistant at about
+22 um. The top's tree is balanced against the bank's insertion delay,
+which is taken from the bank's timing views. The mean clock arrival at the
+top's registers then lies close to that at the bank's registers, and the
+residual is charged to the 50 ps share of the hop budget (section 13.1).
+
+The RX and TX port registers are the status input registers and the
+ready registers. They are placed at the die edges and share one branch of
+the tree. That branch holds them within 30 ps of their mean arrival,
+which is the tighter of the sign-off's two figures for ASAP7 (5% of the
+period is 50 ps). The skew between that branch and the balanced core
+logic is absorbed in the paths behind the port registers.
+
+Every SRAM clock pin is gated by its own clock gate beside the macro. The
+tree therefore reaches the twenty macros only through gates that stay
+closed while a macro has no access.
+
+12.2 Management clock
+---------------------
+
+``mgmt_clk`` enters at the south edge beside ``clk`` and feeds a small
+tree for the management side of the register port, which sits on the
+south side of the spine centre. Scan chain 19 is on the same tree.
+
+12.3 Trees
+----------
+
+The clock trees and their targets are listed below.
+
+==============  ======================  ===============================  ==============================
+Tree            Root                    Sinks                            Target
+==============  ======================  ===============================  ==============================
+``clk`` core    die centre              four bank ``clk`` pins, spine    balanced to the bank's
+                                        registers, gated SRAM clocks     insertion delay
+``clk`` ports   branch of the core      RX and TX port registers         within 30 ps of their mean
+                tree                                                     arrival
+``mgmt_clk``    south side of the       management side, chain 19        none beyond timing
+                spine centre
+==============  ======================  ===============================  ==============================
+
+In shift mode both clocks run at 10 ns on the same trees. ``scan_en``
+drives the test enable of every clock gate, so every gated branch runs
+during shift.
+
+13 Budgets
+==========
+
+13.1 Hop budget
+---------------
+
+The path from a crossbar output register to a bank's input queue takes
+one cycle. The period is split as listed below.
+
+=================  ===========  =================================================
+Share              Time (ps)    Covers
+=================  ===========  =================================================
+top                520          clock to output, spine and channel wire to the
+                                farthest bank pin
+bank               400          pin to input register, with setup
+uncertainty        30           setup uncertainty
+skew and OCV       50           clock skew and OCV between the two trees
+total              1000
+=================  ===========  =================================================
+
+Both shares count from the mean clock arrival at each side's own
+registers. At 5% OCV, the two branches of about 300 ps below the common
+point of the trees cost about 30 ps, which leaves about 20 ps for the
+residual between the two mean arrivals (estimates). The response and
+credit paths use the same split in reverse. The bank has 400 ps from its
+output register to the pin, and the top has 520 ps from the pin to its
+return register or credit counter. These budgets must hold in all four
+placements, and flat timing checks their sum.
+
+The bank's port budgets follow from the split and are listed below. Each
+is 1000 - 400 - 30 = 570 ps, counted from the mean clock arrival at the
+bank's registers.
+
+=======================================================  =============  =======
+Bank ports                                               Constraint     Value
+=======================================================  =============  =======
+``delta_valid``, ``delta_row``, ``delta_data``           input delay    570 ps
+``req_valid``, ``req_clear``, ``req_row``, ``req_slot``  input delay    570 ps
+``rst_n``                                                input delay    570 ps
+``delta_credit``                                         output delay   570 ps
+``rsp_valid``, ``rsp_data``                              output delay   570 ps
+``scan_en``, ``scan_in``, ``scan_out``                   shift, 10 ns   2.0 ns
+=======================================================  =============  =======
+
+13.2 Top port budgets
+---------------------
+
+The top's port budgets count from the mean clock arrival at the port
+registers, as the sign-off reads them, so the insertion delay is not
+charged to them. The internal share of each is the period less the
+external delay and the 30 ps setup uncertainty. The budgets are listed
+below.
+
+=========================================  ========  ==========  ==========
+Ports                                      Period    External    Internal
+=========================================  ========  ==========  ==========
+``*_status_valid``, ``*_status_data``      1.0 ns    500 ps      470 ps
+``*_status_ready``                         1.0 ns    550 ps      420 ps
+``reg_req``, ``reg_clear``, ``reg_addr``   4.0 ns    1.6 ns      2.37 ns
+``reg_ack``, ``reg_rdata``, ``reg_error``  4.0 ns    1.6 ns      2.37 ns
+``scan_en``, ``scan_in``, ``scan_out``     10 ns     2.0 ns      7.97 ns
+=========================================  ========  ==========  ==========
+
+The 470 ps of a status input reaches the first register and includes its
+setup. The 420 ps of a ready output covers clock to output and the wire
+to the pin. Both port registers therefore sit at the die edge with little
+logic beside them.
+
+13.3 Throughput
+---------------
+
+A bank completes one row update every 2 cycles, so it can take 0.5 delta
+vectors per cycle. Every vector adds to one row in each bank, and a batch
+merges up to eight vectors of a stream into one delta vector per bank. A
+register access takes about 30 core cycles, so a bank polled without
+pause sees one request in 30 cycles, which is 1/15 (6.7%) of its read
+cycles. The load per bank is the vector rate of all streams divided by
+eight, plus the register requests. It is listed below.
+
+==============================  ===========  ==========  ======  =========
+Case                            Vectors per  Register    Load    Share of
+                                cycle        requests            capacity
+==============================  ===========  ==========  ======  =========
+64-byte line rate               16 / 6.72    none        0.30    60%
+64-byte line rate, polled       16 / 6.72    1 / 30      0.33    66%
+steady 6-cycle spacing, polled  16 / 6       1 / 30      0.37    73%
+==============================  ===========  ==========  ======  =========
+
+The crossbar holds three credits for each bank. With the queue empty a
+credit returns at most five cycles after it was spent, so credits allow
+3 / 5 = 0.6 delta vectors per cycle. That is above the bank's 0.5, so the
+credit loop never limits the load.
+
+A combiner reads one vector per cycle from its FIFO. Its four streams
+bring 4 / 6.72 = 0.60 vectors per cycle at 64-byte line rate, and 0.67 at
+a steady 6-cycle spacing.
+
+A stream becomes eligible at eight vectors. It then waits for at most
+three batches of the other streams, each of about nine cycles (eight
+reads and the selection). In those 27 cycles at most five more vectors
+arrive at a 6-cycle spacing. The FIFO then holds at most 13 of its 16
+entries, and 14 with the input register. Ready falls only at 15, so it
+stays high under the traffic contract.
+
+13.4 Power and cells
+--------------------
+
+The static drop limit of 2% per rail is split between the levels, since
+their drops add. The shares are listed below, with their value at the
+nominal 0.7 V supply.
+
+==============  =====  ========
+Level           Share  Drop
+==============  =====  ========
+``mib_bank``    0.4%   2.8 mV
+``mib_engine``  1.6%   11.2 mV
+==============  =====  ========
+
+The drop analysis takes the SRAM power listed below. All of it is
+estimated.
+
+=====================  ======  ===============  ==========
+Macro                  Count   Each (estimate)  Total
+=====================  ======  ===============  ==========
+fakeram7_64x256        16      3 mW             48 mW
+fakeregfile_64x64      4       1 mW             4 mW
+=====================  ======  ===============  ==========
+
+Each bank carries 12 mW of SRAM power and the top 4 mW (estimates).
+
+SLVT cells are at most 25% of the cells of each level, which is about
+6,000 in a bank of 24,000 cells and 4,250 at a top of 17,000. They are
+kept for the correction path of B2 and for the adder loop through the row
+forwarding, which no added stage can break.
+
+Standard-cell power with all sixteen streams idle must stay within 15% of
+its value under the sustained workload. Every SRAM clock and every wide
+data register is gated by its valid, so an idle engine clocks mainly its
+control state, the ungated trunk of the tree and the clock gates.

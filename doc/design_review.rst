@@ -1,0 +1,93 @@
+.. ======================================================================
+.. design_review.rst            Design review findings and their fixes
+.. ======================================================================
+
+=====================================
+Zincite-MIB Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work and
+fixed before the RTL was written. Findings R12 to R14 were made later,
+while the specification was written, and were fixed in it. Each finding
+is listed below with the failing case that shows it and the test or run
+that covers it. Bench runs are named as in the top-level testbench.
+
+===  ======================================  ========  ==================================  ========================
+ID   Failing case                            Severity  Fix, or reason for none             Covered by
+===  ======================================  ========  ==================================  ========================
+R1   Two bits of bank 1, row 3, slot 0 are   serious   B2 poisons a slot with an           ecc_double
+     flipped. The next update of row 3, or             uncorrectable syndrome. It skips
+     a read of another slot of the row,                its add and is written back as
+     re-encodes the bad value with fresh               read. The mark travels with a
+     check bits, so a later read returns a             forwarded row, and only a read
+     wrong count with ``reg_error`` low.               with clear removes it.
+R2   Control state behind a closed clock     serious   Control state stays on the          tb/xcheck, reset_core
+     gate misses the synchronous reset,                ungated clock, or has the           and reset_both at
+     since no traffic opens the gate. A                synchronized reset and the sweep    minimum length from a
+     random credit count overruns a bank               in its gate enable.                 random state
+     queue, and the four-state run shows X
+     on ``rx_status_ready``.
+R3   ``reg_req`` held across a core reset    serious   The core side takes no request      reset_core
+     reaches a bank in cycle 3 of its                  until every bank has returned its
+     sweep, which has no read cycle. The               first credits.
+     fixed-latency capture returns a stale
+     count.
+R4   550 ps top, 420 ps bank and 30 ps       serious   Split as 520 ps top, 400 ps bank,   flat timing at SS with
+     uncertainty fill the hop period. OCV              30 ps uncertainty and 50 ps skew    OCV, crossbar to
+     on the two branches below the common              and OCV, each share counted from    u_bank0 to u_bank3 and
+     root (about 30 ps) and the residual               the mean clock arrival at its own   back
+     skew between the trees are left out,              registers.
+     so flat timing fails in every
+     placement.
+R5   The ready output fails its 420 ps once  minor     Partly rejected, since port         sign-off clocks and
+     the insertion delay of 300 to 380 ps              budgets count from the mean         slack on the port paths
+     is charged to it. What remains is that            arrival. RX and TX port registers   at SS and FF
+     port registers must lie close to their            share one branch of the tree, with
+     mean arrival.                                     little logic behind the ready
+                                                       register.
+R6   Register requests were taken as under   minor     Figure corrected.                   workload with one bank
+     4% of a bank's read cycles. One                                                       polled, no stall
+     request in 30 cycles, all to one bank,
+     takes 1/15 (6.7%), for a load of 0.33.
+R7   A 64-cycle sweep does not fit a frame   minor     The sweep writes one row per        reset_core, release to
+     that writes only every other cycle.               cycle, since nothing is read        first credits and first
+                                                       during it.                          transfer at R+71
+R8   After an update corrects a single       minor     A forwarded slot without the        ecc_forward
+     flip, a read forwarded from that                  poison mark reports a zero
+     update's sum reports the stale word's             syndrome.
+     syndrome, which depends on timing.
+R9   With two credits and a five- or         minor     Three-entry queue and three         spaced6 with one bank
+     six-cycle loop a bank takes only 0.33             credits, an entry freed at its      polled, inphase, no
+     to 0.4 delta vectors per cycle,                   read, and the credit pin straight   stall and peak FIFO
+     against 0.33 needed while polled.                 into the crossbar counter.          occupancy reported
+R10  With slot s in SRAM s div 4, ``SLOTS``  minor     Slot s lies in SRAM s mod 4.        bank synthesis at the
+     of 12 leaves one SRAM of every bank                                                   chosen ``SLOTS`` with
+     without a slot.                                                                       every SRAM data pin
+                                                                                           connected
+R11  The 400 RX or TX pins do not fit the    minor     Pins on M4 and M6 (583 sites),      pin placement on the
+     32 um spine mouth on M4 alone at                  spread on M6 over the banks' side   first floorplan,
+     two-track spacing (333 sites).                    edges where needed.                 sign-off placement
+R12  A management reset shorter than a core  serious   Minimum management reset of 8       reset_mgmt
+     access in flight lets the next                    ``mgmt_clk`` cycles, and the
+     request take that access's stale done             management side starts a request
+     level as its acknowledge.                         only with the synchronized done
+                                                       level low.
+R13  With ``reg_error`` defined as           minor     ``reg_error`` is any nonzero        ecc_single, ecc_forward
+     uncorrectable only, the syndrome of a             syndrome, so a single error reads
+     forwarded read (R8) and every                     1 and then 0.
+     corrected single error are invisible
+     at the ports.
+R14  A status vector accepted at the edge    serious   Ready is reset one edge before the  reset_core, reset_both
+     at which the synchronized core reset              logic behind it.
+     asserts is lost while reported
+     accepted.
+===  ======================================  ========  ==================================  ========================
+
+Cases worked through without a fault include the die outline, partition
+utilization near 53% at about 24,000 cells, the two-register adder loop,
+the 6-cycle register read in both frame phases, the bank load of 0.30
+against 0.5, the FIFO peak occupancy, the Hsiao code width (56 weight-3
+columns of 8 bits) and the 4-bit and 14-bit accumulator limits.
