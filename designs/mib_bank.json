@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/mib_bank.mk",
     "sdc": [
-      "constraints/mib_bank.func.sdc",
-      "constraints/mib_bank.shift.sdc"
+      "constraints/mib_bank.func.sdc"
     ]
   },
   "goal": {

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/mib_engine.mk",
     "sdc": [
-      "constraints/mib_engine.func.sdc",
-      "constraints/mib_engine.shift.sdc"
+      "constraints/mib_engine.func.sdc"
     ]
   },
   "goal": {

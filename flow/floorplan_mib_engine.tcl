@@ -1,0 +1,118 @@
+# ======================================================================
+# floorplan_mib_engine.tcl      Engine outline, banks, spine and FIFOs
+# ======================================================================
+source flow/checks.tcl
+
+# ----------------------------------------------------------------------
+# Views and netlist
+# ----------------------------------------------------------------------
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $::env(MIB_BUILD)/mib_bank/views/mib_bank.lef
+source flow/setup.tcl
+
+read_verilog $build/synth.v
+link_design mib_engine
+read_constraints $root/constraints/mib_engine.func.sdc
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# Rows start one row up, as in the bank, so that the lowest rail in the
+# south channel gets its vias.
+set row 0.27
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 $row $die_width $die_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------
+# The quadrants leave a spine across the middle and a channel between
+# the banks of each pair. Every pin edge faces the spine.
+set spine_bottom [expr {$bank_height}]
+set spine_top    [expr {$bank_height + $spine_height}]
+set east_x       [expr {$bank_width + $channel_width}]
+
+# A bank mirrored in x has its M5 pins off the top's M5 tracks unless
+# its edge sits on the right residue of the 48 nm pitch, so the east
+# banks move west by a few nm and the channels end just under 12 um.
+set m5_pitch  0.048
+set m5_offset 0.012
+set residue [expr {fmod($east_x + $bank_width - 2 * $m5_offset, $m5_pitch)}]
+set east_x  [expr {round(($east_x - $residue) * 1000) / 1000.0}]
+
+set banks {
+  u_bank0 west north R0
+  u_bank1 east north MY
+  u_bank2 west south MX
+  u_bank3 east south R180
+}
+foreach {name side half orient} $banks {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { fail_stage "no bank instance $name" }
+  set x [expr {$side eq "west" ? 0.0 : $east_x}]
+  set y [expr {$half eq "south" ? 0.0 : $spine_top}]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------
+# FIFOs
+# ----------------------------------------------------------------------
+# RX intakes take the west end of the spine and TX intakes the east end.
+# Each FIFO turns its pins towards the centre, with its intake between
+# it and the status pins and its combiner between it and the crossbar.
+set fifo_width  8.36
+set fifo_y      [expr {$spine_bottom + $macro_halo}]
+set fifo_inner  26.0
+set fifo_outer  60.0
+set fifos [list \
+  u_intake0 $fifo_inner MY \
+  u_intake1 $fifo_outer MY \
+  u_intake2 [expr {$die_width - $fifo_inner - $fifo_width}] R0 \
+  u_intake3 [expr {$die_width - $fifo_outer - $fifo_width}] R0]
+foreach {intake x orient} $fifos {
+  set inst [$block findInst $intake/u_fifo/u_macro]
+  if {$inst eq "NULL"} { fail_stage "no FIFO macro in $intake" }
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $fifo_y]
+  $inst setPlacementStatus FIRM
+}
+check_macros
+
+# ----------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------
+# cut_rows leaves the row pieces between two FIFOs whole under the halo
+# of the bank above them, so rows that still reach into a halo go here.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set halo [ord::microns_to_dbu $macro_halo]
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$rbox xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$rbox xMax] &&
+        [$rbox yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$rbox yMax]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+source flow/scan_swap.tcl
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,59 @@
+# ======================================================================
+# pdn_mib_engine.tcl            Engine grid, M6 to M9 over the banks
+# ======================================================================
+source flow/checks.tcl
+read_db $::env(MIB_BUILD)/mib_engine/2_floorplan.odb
+source flow/setup.tcl
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+# M8 and M9 form the mesh under the bumps, and M7 drops from it onto
+# the rails of the spine and the channels.
+define_pdn_grid -name engine -voltage_domains CORE -pins M9
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M7}
+add_pdn_connect -grid engine -layers {M7 M8}
+
+# Default via arrays here break the deck's via spacing rules.
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Banks and FIFOs
+# ----------------------------------------------------------------------
+# M6 runs only over the banks, crossing their M5 straps. Over the spine
+# it would sit on the rails and block the stacks from M2 to M7.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells mib_bank
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# A FIFO is narrower than the M7 pitch of the spine, so it gets M7
+# straps of its own from its M4 supply bars up to the M8 mesh.
+define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid fifo -layer M7 -width 0.544 -spacing 0.128 -pitch 4.0 -offset 1.5
+add_pdn_connect -grid fifo -layers {M4 M7}
+add_pdn_connect -grid fifo -layers {M7 M8}
+
+pdngen
+
+check_supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} { fail_stage "$net grid: $message" }
+}
+
+write_db $build/3_pdn.odb
