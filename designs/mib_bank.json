@@ -59,7 +59,7 @@
       "+test=ecc_forward",
       "+test=reset_core",
       "+test=reset_mgmt",
-      "+test=reset_both"
+      "+test=reset_both +verilator+rand+reset+2"
     ],
     "instance": "dut.u_bank0"
   },

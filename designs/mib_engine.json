@@ -71,7 +71,7 @@
       "+test=ecc_forward",
       "+test=reset_core",
       "+test=reset_mgmt",
-      "+test=reset_both"
+      "+test=reset_both +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

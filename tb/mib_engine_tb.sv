@@ -1,0 +1,1535 @@
+// ======================================================================
+// mib_engine_tb.sv              Self-checking testbench of mib_engine
+// ======================================================================
+module mib_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mib_pkg::*;
+  import mib_tb_pkg::*;
+
+  // ---------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------
+  localparam int STREAM_COUNT  = 16;
+  localparam int VECTORS_MAX   = 2048;
+  localparam int CASE_WORDS    = 32768;
+  localparam int COUNTERS      = 1024;
+  localparam int FRAME_CYCLES  = 168;        // 25 vectors at 6.72 cycles
+  localparam int ERRORS_SHOWN  = 40;
+
+  // ---------------------------------------------------------------
+  // Engine ports
+  // ---------------------------------------------------------------
+  logic         clk;
+  logic         mgmt_clk;
+  logic         rst_n;
+  logic         mgmt_rst_n;
+  logic [7:0]   rx_status_valid;
+  logic [7:0]   rx_status_ready;
+  logic [383:0] rx_status_data;
+  logic [7:0]   tx_status_valid;
+  logic [7:0]   tx_status_ready;
+  logic [383:0] tx_status_data;
+  logic         reg_req;
+  logic         reg_clear;
+  logic [11:0]  reg_addr;
+  logic         reg_ack;
+  logic [55:0]  reg_rdata;
+  logic         reg_error;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  mib_engine dut (
+    .clk             (clk),
+    .mgmt_clk        (mgmt_clk),
+    .rst_n           (rst_n),
+    .mgmt_rst_n      (mgmt_rst_n),
+    .rx_status_valid (rx_status_valid),
+    .rx_status_ready (rx_status_ready),
+    .rx_status_data  (rx_status_data),
+    .tx_status_valid (tx_status_valid),
+    .tx_status_ready (tx_status_ready),
+    .tx_status_data  (tx_status_data),
+    .reg_req         (reg_req),
+    .reg_clear       (reg_clear),
+    .reg_addr        (reg_addr),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .reg_error       (reg_error),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------
+  string  test_name;
+  string  case_dir;
+  int     seed;
+  real    core_period;
+  real    mgmt_period;
+  real    mgmt_offset;
+  int     errors;
+  longint watchdog_cycles;
+
+  // ---------------------------------------------------------------
+  // Clock edges and reset timelines
+  // ---------------------------------------------------------------
+  longint cycle;                // clk rising edges so far
+  longint mgmt_cycle;           // mgmt_clk rising edges so far
+  longint reset_a;              // first clk edge sampling rst_n low
+  longint reset_r;              // first clk edge sampling rst_n high
+  longint reset_m;              // first mgmt_clk edge sampling mgmt_rst_n low
+  longint reset_q;              // first mgmt_clk edge sampling mgmt_rst_n high
+  bit     engine_up;
+  longint up_cycle;
+
+  // ---------------------------------------------------------------
+  // Streams
+  // ---------------------------------------------------------------
+  logic [47:0] stream_vector [0:STREAM_COUNT-1][0:VECTORS_MAX-1];
+  int          stream_gap    [0:STREAM_COUNT-1][0:VECTORS_MAX-1];
+  longint      stream_start  [0:STREAM_COUNT-1][0:VECTORS_MAX-1];
+  int          stream_count  [0:STREAM_COUNT-1];
+  int          stream_next   [0:STREAM_COUNT-1];
+  int          stream_epoch  [0:STREAM_COUNT-1];
+  longint      stream_last   [0:STREAM_COUNT-1];
+  bit          offering      [0:STREAM_COUNT-1];
+  bit          ready_seen    [0:STREAM_COUNT-1];
+  bit          offered_at_up [0:STREAM_COUNT-1];
+  bit          traffic_on;
+  longint      stream_base;
+
+  longint transfers;
+  longint stall_cycles;
+  longint ready_low_cycles;
+  string  first_ready_low;
+  longint window_start;
+  longint window_end;
+  longint window_transfers;
+  longint window_stalls;
+
+  // ---------------------------------------------------------------
+  // Counter ledger
+  // ---------------------------------------------------------------
+  logic [63:0] case_words     [0:CASE_WORDS-1];
+  logic [55:0] expect_file    [0:COUNTERS-1];
+  logic [55:0] accepted_total [0:COUNTERS-1];
+  logic [55:0] cleared        [0:COUNTERS-1];
+  logic [55:0] prefix_sum     [0:COUNTERS-1];
+  int          prefix_count   [0:COUNTERS-1];
+  logic [55:0] prior_value    [0:COUNTERS-1];
+  bit          use_file_totals;
+
+  // ---------------------------------------------------------------
+  // Register host and monitor
+  // ---------------------------------------------------------------
+  int          host_request_id;
+  realtime     host_idle_time;
+  longint      last_sample_edge;
+  bit          poll_on;
+  bit          poll_busy;
+  int          polls;
+  bit          ack_prev;
+  bit          req_next;
+  int          ack_request;
+  int          ack_count;
+  logic [55:0] ack_data;
+  logic        ack_error;
+  longint      req_low_edge;
+
+  // ===============================================================
+  // Reporting
+  // ===============================================================
+  function automatic void fail(string text);
+    errors = errors + 1;
+    if (errors <= ERRORS_SHOWN)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic fail_now(string text);
+    fail(text);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+    forever
+      #1;
+  endtask
+
+  function automatic real edge_ns(longint edge_index);
+    return (edge_index - 0.5) * core_period;
+  endfunction
+
+  // ===============================================================
+  // Counter map
+  // ===============================================================
+  function automatic int counter_of(int bank, int row, int slot);
+    return bank * 256 + row * 16 + slot;
+  endfunction
+
+  function automatic logic [11:0] address_of(int bank, int row, int slot);
+    logic [11:0] address;
+    address[11:10] = bank[1:0];
+    address[9:4]   = row[5:0];
+    address[3:0]   = slot[3:0];
+    return address;
+  endfunction
+
+  function automatic logic [55:0] increment_of(logic [47:0] vector, int bank, int slot);
+    logic [13:0] length;
+    logic [1:0]  cast;
+    logic [2:0]  priority_level;
+    logic [2:0]  queue;
+    logic [2:0]  size_class;
+    logic [3:0]  error_kinds;
+    logic [55:0] unit;
+
+    length         = vector[LENGTH_LSB +: LENGTH_BITS];
+    cast           = vector[CAST_LSB +: CAST_BITS];
+    priority_level = vector[PRIORITY_LSB +: PRIORITY_BITS];
+    queue          = vector[QUEUE_LSB +: QUEUE_BITS];
+    size_class     = vector[SIZE_LSB +: SIZE_BITS];
+    error_kinds    = vector[ERRORS_LSB +: ERRORS_BITS];
+    if (vector[RESERVED_LSB +: RESERVED_BITS] != '0)
+      error_kinds[3] = 1'b1;
+    unit = (bank == 1) ? 56'(length) : 56'd1;
+
+    if (slot >= SLOTS)
+      return '0;
+    case (bank)
+      0, 1: begin
+        if (slot == 0)
+          return unit;
+        if (slot <= 3)
+          return (cast != 2'd3 && slot == 1 + cast) ? unit : '0;
+        if (slot <= 11)
+          return (slot == 4 + size_class) ? unit : '0;
+        return error_kinds[slot - 12] ? unit : '0;
+      end
+      2:       return (slot / 2 == priority_level) ? ((slot % 2 == 1) ? 56'(length) : 56'd1) : '0;
+      default: return (slot / 2 == queue) ? ((slot % 2 == 1) ? 56'(length) : 56'd1) : '0;
+    endcase
+  endfunction
+
+  function automatic logic [55:0] current_value(int counter);
+    return accepted_total[counter] - cleared[counter];
+  endfunction
+
+  // A counter plus its cleared values must equal the increments of the
+  // first n vectors accepted on its stream, with n never falling.
+  function automatic bit prefix_matches(int counter, logic [55:0] value);
+    logic [55:0] target;
+    logic [55:0] sum;
+    int          count;
+    int          row;
+    int          taken;
+
+    target = cleared[counter] + value;
+    sum    = prefix_sum[counter];
+    count  = prefix_count[counter];
+    row    = (counter / 16) % 16;
+    taken  = stream_next[row] - stream_epoch[row];
+    while (sum < target && count < taken) begin
+      sum   = sum + increment_of(stream_vector[row][stream_epoch[row] + count], counter / 256, counter % 16);
+      count = count + 1;
+    end
+    if (sum != target)
+      return 1'b0;
+    prefix_sum[counter]   = sum;
+    prefix_count[counter] = count;
+    return 1'b1;
+  endfunction
+
+  function automatic void ledger_reset();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      accepted_total[counter] = '0;
+      cleared[counter]        = '0;
+      prefix_sum[counter]     = '0;
+      prefix_count[counter]   = 0;
+    end
+    for (int stream = 0; stream < STREAM_COUNT; stream++)
+      stream_epoch[stream] = stream_next[stream];
+  endfunction
+
+  // A poisoned slot loses its increments, so after its clear the ledger
+  // restarts from everything accepted so far.
+  function automatic void ledger_forgive(int counter);
+    int row;
+    row = (counter / 16) % 16;
+    cleared[counter]      = accepted_total[counter];
+    prefix_sum[counter]   = accepted_total[counter];
+    prefix_count[counter] = stream_next[row] - stream_epoch[row];
+  endfunction
+
+  // ===============================================================
+  // Test cases
+  // ===============================================================
+  function automatic void clear_streams();
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      stream_count[stream] = 0;
+      stream_next[stream]  = 0;
+      stream_epoch[stream] = 0;
+      stream_last[stream]  = -1;
+      offering[stream]     = 1'b0;
+    end
+  endfunction
+
+  function automatic void append_vector(int stream, logic [47:0] vector, int gap, longint start);
+    if (stream_count[stream] >= VECTORS_MAX) begin
+      fail($sformatf("stream %0d holds more than %0d vectors", stream, VECTORS_MAX));
+      return;
+    end
+    stream_vector[stream][stream_count[stream]] = vector;
+    stream_gap[stream][stream_count[stream]]    = gap;
+    stream_start[stream][stream_count[stream]]  = start;
+    stream_count[stream] = stream_count[stream] + 1;
+  endfunction
+
+  task automatic load_case(string name);
+    string       path;
+    int          loaded;
+    int          mismatches;
+    logic [55:0] file_total [0:COUNTERS-1];
+    logic [63:0] word;
+
+    clear_streams();
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words[index] = '1;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      expect_file[counter] = '1;
+      file_total[counter]  = '0;
+    end
+
+    path = {case_dir, "/", name, ".stim.hex"};
+    $readmemh(path, case_words);
+    loaded = 0;
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      word = case_words[index];
+      if (word == '1)
+        break;
+      append_vector(int'(word[63:60]), word[47:0], int'(word[59:48]), 0);
+      loaded = loaded + 1;
+    end
+    if (loaded == 0)
+      fail_now($sformatf("no vectors in %s", path));
+
+    path = {case_dir, "/", name, ".expect.hex"};
+    $readmemh(path, expect_file);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (expect_file[counter] == '1)
+        fail_now($sformatf("%s ends before line %0d", path, counter));
+
+    // Cross-check of the case against the counter map
+    for (int stream = 0; stream < STREAM_COUNT; stream++)
+      for (int index = 0; index < stream_count[stream]; index++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int slot = 0; slot < 16; slot++)
+            file_total[counter_of(bank, stream, slot)] += increment_of(stream_vector[stream][index], bank, slot);
+    mismatches = 0;
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (file_total[counter] != expect_file[counter]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4)
+          fail($sformatf("%s: counter %03x expects %0d, the counter map gives %0d",
+                         name, counter, expect_file[counter], file_total[counter]));
+      end
+    use_file_totals = (mismatches == 0);
+    $display("case %s: %0d vectors", name, loaded);
+  endtask
+
+  function automatic logic [47:0] random_vector();
+    logic [47:0] vector;
+    vector = '0;
+    vector[LENGTH_LSB +: LENGTH_BITS]     = 14'($urandom_range(100, 60));
+    vector[CAST_LSB +: CAST_BITS]         = 2'($urandom_range(3));
+    vector[PRIORITY_LSB +: PRIORITY_BITS] = 3'($urandom_range(7));
+    vector[QUEUE_LSB +: QUEUE_BITS]       = 3'($urandom_range(7));
+    vector[SIZE_LSB +: SIZE_BITS]         = 3'($urandom_range(7));
+    for (int kind = 0; kind < ERRORS_BITS; kind++)
+      vector[ERRORS_LSB + kind] = ($urandom_range(15) == 0);
+    if ($urandom_range(31) == 0)
+      vector[RESERVED_LSB +: RESERVED_BITS] = 19'($urandom_range(19'h7FFFF, 1));
+    return vector;
+  endfunction
+
+  // Gaps of 6 and 7 and lengths of 60 to 100 keep to the traffic contract.
+  function automatic void generate_traffic(int first_stream, int last_stream, int count);
+    for (int stream = first_stream; stream <= last_stream; stream++)
+      for (int index = 0; index < count; index++)
+        append_vector(stream, random_vector(), (index == 0) ? $urandom_range(8, 1) : $urandom_range(7, 6), 0);
+    use_file_totals = 1'b0;
+  endfunction
+
+  // ===============================================================
+  // Clocks
+  // ===============================================================
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      clk   = 1'b1;
+      cycle = cycle + 1;
+      #(core_period / 2.0);
+      clk   = 1'b0;
+    end
+  endtask
+
+  // The offset keeps mgmt_clk edges away from clk edges. A drifting
+  // period walks the phase through every clk position.
+  task automatic run_mgmt_clock();
+    #(mgmt_offset);
+    forever begin
+      #(mgmt_period / 2.0);
+      mgmt_clk   = 1'b1;
+      mgmt_cycle = mgmt_cycle + 1;
+      #(mgmt_period / 2.0);
+      mgmt_clk   = 1'b0;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    #(watchdog_cycles * core_period);
+    fail_now($sformatf("watchdog after %0d cycles", watchdog_cycles));
+  endtask
+
+  // ===============================================================
+  // Stream driver and ready checks
+  // ===============================================================
+  function automatic bit ready_of(int stream);
+    return (stream < 8) ? rx_status_ready[stream] : tx_status_ready[stream - 8];
+  endfunction
+
+  function automatic longint due_cycle(int stream);
+    int     index;
+    longint due;
+    index = stream_next[stream];
+    due   = ((stream_last[stream] < 0) ? stream_base : stream_last[stream]) + stream_gap[stream][index];
+    return (stream_start[stream][index] > due) ? stream_start[stream][index] : due;
+  endfunction
+
+  function automatic void take_vector(int stream);
+    logic [47:0] vector;
+    int          counter;
+
+    vector = stream_vector[stream][stream_next[stream]];
+    for (int bank = 0; bank < 4; bank++)
+      for (int slot = 0; slot < 16; slot++) begin
+        counter = counter_of(bank, stream, slot);
+        accepted_total[counter] += increment_of(vector, bank, slot);
+      end
+    if (reset_a >= 0 && cycle >= reset_a + 3 && (reset_r < 0 || cycle <= reset_r + 70))
+      fail($sformatf("stream %0d transferred at edge %0d while the core was in reset", stream, cycle));
+    stream_last[stream] = cycle;
+    stream_next[stream] = stream_next[stream] + 1;
+    offering[stream]    = 1'b0;
+    transfers           = transfers + 1;
+    if (cycle >= window_start && cycle < window_end)
+      window_transfers = window_transfers + 1;
+  endfunction
+
+  // Runs at the falling edge. It settles the transfer of the rising edge
+  // just past, then offers for the next one.
+  task automatic run_stream_driver();
+    logic [383:0] rx_data;
+    logic [383:0] tx_data;
+    logic [47:0]  word;
+    bit           all_low;
+    bit           all_high;
+
+    forever begin
+      @(negedge clk);
+
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        if (offering[stream] && ready_seen[stream])
+          take_vector(stream);
+        else if (offering[stream] && engine_up) begin
+          stall_cycles = stall_cycles + 1;
+          if (cycle >= window_start && cycle < window_end)
+            window_stalls = window_stalls + 1;
+        end
+        ready_seen[stream] = ready_of(stream);
+        if (!offering[stream] && traffic_on && stream_next[stream] < stream_count[stream])
+          offering[stream] = (cycle + 1 >= due_cycle(stream));
+      end
+
+      // Ready timeline of a core reset
+      all_low  = 1'b1;
+      all_high = 1'b1;
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        all_low  = all_low && !ready_seen[stream];
+        all_high = all_high && ready_seen[stream];
+      end
+      if (reset_a >= 0 && cycle >= reset_a + 2 && (reset_r < 0 || cycle <= reset_r + 69) && !all_low)
+        fail($sformatf("ready high after edge %0d, inside the core reset (A %0d, R %0d)", cycle, reset_a, reset_r));
+      if (reset_r >= 0 && cycle == reset_r + 70) begin
+        if (!all_high)
+          fail($sformatf("ready not high at edge R+70 (%0d)", cycle));
+        for (int stream = 0; stream < STREAM_COUNT; stream++)
+          offered_at_up[stream] = offering[stream];
+      end
+      if (engine_up && !all_high) begin
+        if (ready_low_cycles == 0)
+          for (int stream = STREAM_COUNT - 1; stream >= 0; stream--)
+            if (!ready_seen[stream])
+              first_ready_low = $sformatf("first after edge %0d on stream %0d", cycle, stream);
+        ready_low_cycles = ready_low_cycles + 1;
+      end
+      if (reset_r >= 0 && cycle >= reset_r + 70 && all_high && !engine_up) begin
+        engine_up = 1'b1;
+        up_cycle  = cycle;
+      end
+      if (reset_r >= 0 && cycle == reset_r + 71)
+        for (int stream = 0; stream < STREAM_COUNT; stream++)
+          if (offered_at_up[stream] && stream_last[stream] != cycle)
+            fail($sformatf("stream %0d offered at R+71 but not transferred", stream));
+
+      // Pins, with noise on idle data
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        word = offering[stream] ? stream_vector[stream][stream_next[stream]] : {16'($urandom), $urandom};
+        if (stream < 8) begin
+          rx_status_valid[stream]          = offering[stream];
+          rx_data[48 * stream +: 48]       = word;
+        end else begin
+          tx_status_valid[stream - 8]      = offering[stream];
+          tx_data[48 * (stream - 8) +: 48] = word;
+        end
+      end
+      rx_status_data = rx_data;
+      tx_status_data = tx_data;
+    end
+  endtask
+
+  task automatic start_traffic(longint base);
+    stream_base = base;
+    traffic_on  = 1'b1;
+  endtask
+
+  task automatic wait_streams_done(longint limit);
+    bit done;
+    longint stop;
+    stop = cycle + limit;
+    forever begin
+      @(negedge clk);
+      done = 1'b1;
+      for (int stream = 0; stream < STREAM_COUNT; stream++)
+        done = done && stream_next[stream] == stream_count[stream] && !offering[stream];
+      if (done)
+        break;
+      if (cycle > stop)
+        fail_now("streams did not finish");
+    end
+  endtask
+
+  task automatic idle(longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ===============================================================
+  // Resets
+  // ===============================================================
+  task automatic wait_engine_up();
+    while (!engine_up) begin
+      @(negedge clk);
+      if (reset_r >= 0 && cycle > reset_r + 200)
+        fail_now("engine not up 200 cycles after the core reset");
+    end
+  endtask
+
+  task automatic power_up(int core_low, int mgmt_low);
+    fork
+      begin
+        repeat (core_low) @(negedge clk);
+        rst_n   = 1'b1;
+        reset_r = cycle + 1;
+        ledger_reset();
+      end
+      begin
+        repeat (mgmt_low) @(negedge mgmt_clk);
+        mgmt_rst_n = 1'b1;
+        reset_q    = mgmt_cycle + 1;
+      end
+    join
+    wait_engine_up();
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      prior_value[counter] = current_value(counter);
+    rst_n     = 1'b0;
+    reset_a   = cycle + 1;
+    reset_r   = -1;
+    engine_up = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n   = 1'b1;
+    reset_r = cycle + 1;
+    ledger_reset();
+    use_file_totals = 1'b0;
+    wait_engine_up();
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Called at a falling edge of mgmt_clk.
+  task automatic mgmt_reset(int low_cycles);
+    mgmt_rst_n = 1'b0;
+    reset_m    = mgmt_cycle + 1;
+    reset_q    = -1;
+    repeat (low_cycles) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    reset_q    = mgmt_cycle + 1;
+  endtask
+
+  // ===============================================================
+  // Register host
+  // ===============================================================
+  // A latency limit of 0 applies the access timing: 4 to 7 edges from an
+  // idle port, with room for the wait when the port is still busy.
+  task automatic reg_access(input  logic [11:0] address,
+                            input  bit          clear,
+                            output logic [55:0] data,
+                            output bit          error,
+                            output longint      ack_edge,
+                            input  int          latency_limit);
+    longint raise_edge;
+    bit     port_idle;
+    int     latency;
+
+    if ($realtime != host_idle_time)
+      @(negedge mgmt_clk);
+    while (reg_ack !== 1'b0)
+      @(negedge mgmt_clk);
+
+    reg_addr        = address;
+    reg_clear       = clear;
+    reg_req         = 1'b1;
+    host_request_id = host_request_id + 1;
+    raise_edge      = mgmt_cycle + 1;
+    port_idle       = (raise_edge - last_sample_edge >= 12);
+    last_sample_edge = raise_edge;
+
+    do
+      @(negedge mgmt_clk);
+    while (reg_ack !== 1'b1 && mgmt_cycle < raise_edge + 400);
+    if (reg_ack !== 1'b1)
+      fail_now($sformatf("no reg_ack for address %03x", address));
+    ack_edge = mgmt_cycle;
+    latency  = int'(ack_edge - raise_edge);
+    if (latency < 4 || latency > ((latency_limit > 0) ? latency_limit : (port_idle ? 7 : 15)))
+      fail($sformatf("reg_ack %0d edges after the request for %03x", latency, address));
+    data  = reg_rdata;
+    error = reg_error;
+
+    reg_req   = 1'b0;
+    reg_addr  = 12'($urandom);
+    reg_clear = 1'($urandom);
+    do
+      @(negedge mgmt_clk);
+    while (reg_ack !== 1'b0 && mgmt_cycle < ack_edge + 8);
+    if (reg_ack !== 1'b0)
+      fail_now($sformatf("reg_ack stuck high for address %03x", address));
+    host_idle_time = $realtime;
+  endtask
+
+  // Ordinary access: no flip is pending in the slot.
+  function automatic void check_count(logic [11:0] address, bit clear, logic [55:0] data, bit error);
+    int bank;
+    int row;
+    int slot;
+    int counter;
+
+    bank = address[11:10];
+    row  = address[9:4];
+    slot = address[3:0];
+    if (row >= STREAM_COUNT || slot >= SLOTS) begin
+      if (data != '0 || error)
+        fail($sformatf("address %03x read %0d error %0d, expected zero", address, data, error));
+      return;
+    end
+    counter = counter_of(bank, row, slot);
+    if (error)
+      fail($sformatf("address %03x read with reg_error and no flip", address));
+    if (!prefix_matches(counter, data))
+      fail($sformatf("address %03x read %0d (cleared %0d, accepted %0d): no prefix of the stream's vectors gives it",
+                     address, data, cleared[counter], accepted_total[counter]));
+    if (clear)
+      cleared[counter] = cleared[counter] + data;
+  endfunction
+
+  task automatic checked_read(logic [11:0] address, bit clear);
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    reg_access(address, clear, data, error, ack_edge, 0);
+    check_count(address, clear, data, error);
+  endtask
+
+  // Access of an idle slot whose outcome is known exactly.
+  task automatic exact_read(int bank, int row, int slot, bit clear, logic [55:0] want, bit want_error, string what);
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    reg_access(address_of(bank, row, slot), clear, data, error, ack_edge, 0);
+    if (data !== want || error !== want_error)
+      fail($sformatf("%s: bank %0d row %0d slot %0d read %0d error %0d, expected %0d error %0d",
+                     what, bank, row, slot, data, error, want, want_error));
+    if (clear && row < STREAM_COUNT && slot < SLOTS)
+      cleared[counter_of(bank, row, slot)] += data;
+  endtask
+
+  function automatic logic [11:0] random_address(int bank);
+    int row;
+    row = ($urandom_range(15) == 0) ? $urandom_range(63, 16) : $urandom_range(15);
+    return address_of(bank, row, $urandom_range(15));
+  endfunction
+
+  // bank -1 visits every bank in turn.
+  task automatic poll_registers(int bank, int clear_percent);
+    while (poll_on) begin
+      checked_read(random_address((bank < 0) ? polls % 4 : bank), $urandom_range(99) < clear_percent);
+      polls = polls + 1;
+    end
+    poll_busy = 1'b0;
+  endtask
+
+  task automatic start_polling(int bank, int clear_percent);
+    poll_on   = 1'b1;
+    poll_busy = 1'b1;
+    fork
+      poll_registers(bank, clear_percent);
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    poll_on = 1'b0;
+    wait (!poll_busy);
+  endtask
+
+  // Sampled 100 ps after the falling edge, when the host's changes at
+  // that edge are visible.
+  task automatic run_ack_monitor();
+    longint edge_index;
+    bit     ack_now;
+    bit     req_sampled;
+    bit     reset_low;
+    bit     reset_ramp;
+
+    forever begin
+      @(negedge mgmt_clk);
+      #0.1;
+      edge_index  = mgmt_cycle;
+      ack_now     = (reg_ack === 1'b1);
+      req_sampled = req_next;
+      reset_low   = reset_m >= 0 && edge_index >= reset_m + 2 && (reset_q < 0 || edge_index <= reset_q + 1);
+      reset_ramp  = reset_m >= 0 && edge_index >= reset_m && edge_index <= reset_m + 1;
+
+      if (edge_index >= 3) begin
+        if (reset_low && ack_now)
+          fail($sformatf("reg_ack high at edge %0d, inside the management reset (M %0d)", edge_index, reset_m));
+        if (ack_now && !ack_prev) begin
+          if (!req_sampled && !reset_ramp)
+            fail($sformatf("reg_ack rose at edge %0d with no request", edge_index));
+          if (ack_request == host_request_id) begin
+            ack_count = ack_count + 1;
+            if (ack_count > 1)
+              fail($sformatf("second reg_ack for request %0d at edge %0d", host_request_id, edge_index));
+          end else begin
+            ack_request = host_request_id;
+            ack_count   = 1;
+          end
+          ack_data     = reg_rdata;
+          ack_error    = reg_error;
+          req_low_edge = -1;
+        end else if (ack_now && (reg_rdata !== ack_data || reg_error !== ack_error))
+          fail($sformatf("reg_rdata or reg_error changed while reg_ack high, edge %0d", edge_index));
+        if (ack_now && !req_sampled && req_low_edge < 0)
+          req_low_edge = edge_index;
+        else if (ack_now && req_low_edge >= 0 && edge_index > req_low_edge && !reset_ramp)
+          fail($sformatf("reg_ack still high at edge %0d, after reg_req sampled low at %0d", edge_index, req_low_edge));
+      end
+      if (!ack_now)
+        req_low_edge = -1;
+      ack_prev = ack_now;
+      req_next = reg_req;
+    end
+  endtask
+
+  // ===============================================================
+  // Checks at the end of traffic
+  // ===============================================================
+  task automatic final_readout(int first_row, int last_row);
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    int          counter;
+    int          mismatches;
+
+    if (use_file_totals) begin
+      mismatches = 0;
+      for (int counter_index = 0; counter_index < COUNTERS; counter_index++)
+        if (accepted_total[counter_index] != expect_file[counter_index])
+          mismatches = mismatches + 1;
+      if (mismatches != 0)
+        fail($sformatf("%0d accepted totals differ from the case's expected totals", mismatches));
+    end
+
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = first_row; row <= last_row; row++)
+        for (int slot = 0; slot < 16; slot++) begin
+          reg_access(address_of(bank, row, slot), 1'b0, data, error, ack_edge, 0);
+          counter = counter_of(bank, row, slot);
+          if (slot >= SLOTS) begin
+            if (data != '0 || error)
+              fail($sformatf("removed slot %0d of bank %0d row %0d read %0d", slot, bank, row, data));
+          end else if (error || cleared[counter] + data != accepted_total[counter])
+            fail($sformatf("bank %0d row %0d slot %0d: read %0d error %0d, cleared %0d, expected total %0d",
+                           bank, row, slot, data, error, cleared[counter], accepted_total[counter]));
+        end
+
+    // Rows without counters
+    for (int bank = 0; bank < 4; bank++)
+      checked_read(address_of(bank, 16 + 13 * bank, bank * 5), 1'b0);
+  endtask
+
+  // Waits for every stream to send its list, or, with traffic stopped,
+  // for the vectors on offer to be taken, then idles.
+  task automatic drain(int count);
+    bit     quiet;
+    longint stop;
+    stop = cycle + 40000;
+    forever begin
+      @(negedge clk);
+      quiet = 1'b1;
+      for (int stream = 0; stream < STREAM_COUNT; stream++)
+        quiet = quiet && !offering[stream] && (!traffic_on || stream_next[stream] == stream_count[stream]);
+      if (quiet)
+        break;
+      if (cycle > stop)
+        fail_now("streams did not drain");
+    end
+    idle(count);
+  endtask
+
+  // ===============================================================
+  // Tests
+  // ===============================================================
+  task automatic test_workload();
+    longint first_due;
+    longint last_due;
+    longint due;
+    longint periods;
+    longint rate;
+    longint idle_start;
+
+    load_case("workload");
+    power_up(16, 10);
+
+    // Sustained window, a whole number of 168-cycle frames in steady state
+    first_due = 0;
+    last_due  = -1;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      due = up_cycle;
+      for (int index = 0; index < stream_count[stream]; index++) begin
+        due = due + stream_gap[stream][index];
+        if (index == 0 && due > first_due)
+          first_due = due;
+      end
+      if (last_due < 0 || due < last_due)
+        last_due = due;
+    end
+    window_start = first_due + 3 * FRAME_CYCLES;
+    periods      = (last_due - FRAME_CYCLES - window_start) / FRAME_CYCLES;
+    window_end   = window_start + periods * FRAME_CYCLES;
+
+    start_traffic(up_cycle);
+    start_polling(-1, 25);
+    wait_streams_done(20000);
+    stop_polling();
+
+    // Idle phase, streams and register port quiet
+    idle(400);
+    idle_start = cycle;
+    idle(600);
+    $display("FIGURE idle_start_ns %0d", longint'(edge_ns(idle_start)));
+    $display("FIGURE idle_end_ns %0d", longint'(edge_ns(cycle)));
+
+    rate = (window_transfers * 1000) / (window_end - window_start);
+    $display("FIGURE accepted_per_kcycle %0d", rate);
+    $display("FIGURE stall_cycles %0d", window_stalls);
+    $display("FIGURE workload_start_ns %0d", longint'(edge_ns(window_start)));
+    $display("FIGURE workload_end_ns %0d", longint'(edge_ns(window_end)));
+    $display("window of %0d frames, %0d transfers, %0d register accesses", periods, window_transfers, polls);
+    if (periods < 10)
+      fail("sustained window shorter than 10 frames");
+    if (rate < 2380)
+      fail($sformatf("accepted %0d vectors per 1000 cycles, below 2380", rate));
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("%0d stall cycles and %0d cycles of ready low under the sustained workload, %s",
+                     stall_cycles, ready_low_cycles, first_ready_low));
+
+    final_readout(0, 15);
+  endtask
+
+  task automatic test_contract(string name, int polled_bank);
+    load_case(name);
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    if (polled_bank >= 0)
+      start_polling(polled_bank, 30);
+    wait_streams_done(20000);
+    if (polled_bank >= 0)
+      stop_polling();
+    $display("%0d transfers, %0d stall cycles, %0d register accesses", transfers, stall_cycles, polls);
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("%0d stall cycles and %0d cycles of ready low inside the traffic contract, %s",
+                     stall_cycles, ready_low_cycles, first_ready_low));
+    drain(600);
+    final_readout(0, 15);
+  endtask
+
+  task automatic test_idle();
+    logic [55:0] first_values [0:63];
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    longint      idle_start;
+
+    load_case("decode");
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    drain(600);
+
+    for (int index = 0; index < 64; index++) begin
+      reg_access(address_of(index % 4, index / 4, (index * 7) % SLOTS), 1'b0, data, error, ack_edge, 0);
+      check_count(address_of(index % 4, index / 4, (index * 7) % SLOTS), 1'b0, data, error);
+      first_values[index] = data;
+    end
+
+    idle(10);
+    idle_start = cycle;
+    idle(5000);
+    $display("FIGURE idle_start_ns %0d", longint'(edge_ns(idle_start)));
+    $display("FIGURE idle_end_ns %0d", longint'(edge_ns(cycle)));
+
+    for (int index = 0; index < 64; index++) begin
+      reg_access(address_of(index % 4, index / 4, (index * 7) % SLOTS), 1'b0, data, error, ack_edge, 0);
+      if (data != first_values[index] || error)
+        fail($sformatf("address %03x changed across the idle window, %0d to %0d",
+                       address_of(index % 4, index / 4, (index * 7) % SLOTS), first_values[index], data));
+    end
+    final_readout(0, 15);
+  endtask
+
+  task automatic test_lengths();
+    load_case("lengths");
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    drain(600);
+    $display("%0d transfers, %0d stall cycles", transfers, stall_cycles);
+    final_readout(0, 15);
+  endtask
+
+  task automatic preload();
+    load_case("decode");
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    drain(600);
+    traffic_on      = 1'b1;
+    use_file_totals = 1'b0;
+  endtask
+
+  task automatic post_flip(int bank, int row, int slot, logic [63:0] mask);
+    int applied;
+    applied = row_flips_applied;
+    flip_slot(bank, row, slot, mask);
+    #0.1;
+    if (row_flips_applied != applied + 1)
+      fail_now($sformatf("no SRAM model took the flip of bank %0d row %0d slot %0d", bank, row, slot));
+  endtask
+
+  task automatic test_ecc_single();
+    int          banks [0:9] = '{0, 1, 2, 3, 0, 1, 2, 3, 1, 0};
+    int          rows  [0:9] = '{2, 5, 7, 9, 12, 15, 0, 14, 40, 63};
+    int          slots [0:9] = '{0, 5, 10, 3, 6, 11, 1, 8, 2, 7};
+    int          bits  [0:9] = '{0, 55, 20, 56, 63, 33, 60, 7, 9, 58};
+    logic [55:0] value;
+    logic [63:0] codeword;
+
+    preload();
+
+    // Single flips in data and check bits, every SRAM and word position
+    for (int index = 0; index < 10; index++) begin
+      value = (rows[index] < STREAM_COUNT) ? current_value(counter_of(banks[index], rows[index], slots[index])) : '0;
+      post_flip(banks[index], rows[index], slots[index], 64'd1 << bits[index]);
+      exact_read(banks[index], rows[index], slots[index], 1'b0, value, 1'b1, "single flip, first read");
+      exact_read(banks[index], rows[index], slots[index], 1'b0, value, 1'b0, "single flip, second read");
+    end
+
+    // A data bit flipped with its own check column is a valid word
+    codeword = (64'd1 << 13) | (64'(hsiao_column(13)) << 56);
+    post_flip(2, 41, 4, codeword);
+    exact_read(2, 41, 4, 1'b0, 56'd1 << 13, 1'b0, "valid codeword");
+    exact_read(2, 41, 4, 1'b1, 56'd1 << 13, 1'b0, "valid codeword, clear");
+    exact_read(2, 41, 4, 1'b0, '0, 1'b0, "valid codeword after clear");
+    codeword = (64'd1 << 55) | (64'(hsiao_column(55)) << 56);
+    post_flip(0, 20, 9, codeword);
+    exact_read(0, 20, 9, 1'b1, 56'd1 << 55, 1'b0, "valid codeword of bit 55, clear");
+
+    // Removed slots are not stored
+    if (SLOTS < 16) begin
+      post_flip(1, 4, 15, 64'd1 << 3);
+      exact_read(1, 4, 15, 1'b0, '0, 1'b0, "flip in a removed slot");
+    end
+
+    // A flip corrected by the next update of its row
+    post_flip(0, 6, 0, 64'd1 << 3);
+    post_flip(1, 6, 0, 64'd1 << 40);
+    post_flip(2, 6, 3, 64'd1 << 61);
+    for (int index = 0; index < 10; index++)
+      append_vector(6, random_vector(), 7, 0);
+    drain(600);
+    exact_read(0, 6, 0, 1'b0, current_value(counter_of(0, 6, 0)), 1'b0, "flip before an update");
+    exact_read(1, 6, 0, 1'b0, current_value(counter_of(1, 6, 0)), 1'b0, "flip before an update");
+    exact_read(2, 6, 3, 1'b0, current_value(counter_of(2, 6, 3)), 1'b0, "flip before an update");
+
+    final_readout(0, 15);
+  endtask
+
+  task automatic test_ecc_double();
+    logic [63:0] mask;
+    logic [55:0] value;
+    int          counter;
+
+    preload();
+
+    // Double data flip in bank 1, row 3, slot 0
+    counter = counter_of(1, 3, 0);
+    value   = current_value(counter);
+    mask    = (64'd1 << 4) | (64'd1 << 31);
+    post_flip(1, 3, 0, mask);
+    checked_read(address_of(1, 3, 1), 1'b0);
+    for (int index = 0; index < 12; index++)
+      append_vector(3, random_vector(), 7, 0);
+    idle(30);
+    checked_read(address_of(1, 3, 2), 1'b0);
+    drain(600);
+    exact_read(1, 3, 0, 1'b0, value ^ mask[55:0], 1'b1, "poisoned slot");
+    exact_read(1, 3, 0, 1'b0, value ^ mask[55:0], 1'b1, "poisoned slot, second read");
+    exact_read(1, 3, 0, 1'b1, value ^ mask[55:0], 1'b1, "poisoned slot, clear");
+    ledger_forgive(counter);
+    exact_read(1, 3, 0, 1'b0, '0, 1'b0, "poisoned slot after clear");
+    for (int bank = 0; bank < 4; bank++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (bank != 1 || slot != 0)
+          exact_read(bank, 3, slot, 1'b0, current_value(counter_of(bank, 3, slot)), 1'b0, "row of a poisoned slot");
+
+    // Data and check bit, cleared at once
+    counter = counter_of(2, 9, 5);
+    value   = current_value(counter);
+    mask    = (64'd1 << 10) | (64'd1 << 58);
+    post_flip(2, 9, 5, mask);
+    exact_read(2, 9, 5, 1'b1, value ^ mask[55:0], 1'b1, "data and check flip, clear");
+    ledger_forgive(counter);
+    exact_read(2, 9, 5, 1'b0, '0, 1'b0, "data and check flip after clear");
+
+    // Two check bits leave the data as read
+    counter = counter_of(0, 11, 2);
+    value   = current_value(counter);
+    post_flip(0, 11, 2, (64'd1 << 57) | (64'd1 << 62));
+    exact_read(0, 11, 2, 1'b0, value, 1'b1, "check bit pair");
+    exact_read(0, 11, 2, 1'b1, value, 1'b1, "check bit pair, clear");
+    ledger_forgive(counter);
+
+    // Cleared slots count again
+    for (int index = 0; index < 10; index++) begin
+      append_vector(3, random_vector(), 7, 0);
+      append_vector(9, random_vector(), 7, 0);
+      append_vector(11, random_vector(), 7, 0);
+    end
+    drain(600);
+    exact_read(1, 3, 0, 1'b0, current_value(counter_of(1, 3, 0)), 1'b0, "counting after the clear");
+    exact_read(2, 9, 5, 1'b0, current_value(counter_of(2, 9, 5)), 1'b0, "counting after the clear");
+    exact_read(0, 11, 2, 1'b0, current_value(counter_of(0, 11, 2)), 1'b0, "counting after the clear");
+    final_readout(0, 15);
+  endtask
+
+  // One flip, one vector on stream 5 and a read of bank 1, row 5, slot 0
+  // raised offset cycles after the vector's transfer. The output after is
+  // set when the read came after the update.
+  task automatic forward_trial(int offset, logic [63:0] mask, output bit after);
+    logic [47:0] vector;
+    logic [55:0] value;
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    int          lead;
+    longint      read_edge;
+    longint      transfer_edge;
+    int          counter;
+
+    counter = counter_of(1, 5, 0);
+    value   = current_value(counter);
+    vector  = '0;
+    vector[LENGTH_LSB +: LENGTH_BITS] = 14'd100;
+    vector[SIZE_LSB +: SIZE_BITS]     = 3'd2;
+
+    @(negedge mgmt_clk);
+    post_flip(1, 5, 0, mask);
+    lead          = (offset + 40) / 4 + 1;
+    read_edge     = longint'($floor(($realtime + lead * mgmt_period) / core_period + 0.5));
+    transfer_edge = read_edge - offset;
+    append_vector(5, vector, 0, transfer_edge);
+    repeat (lead) @(negedge mgmt_clk);
+    host_idle_time = $realtime;
+    reg_access(address_of(1, 5, 0), 1'b0, data, error, ack_edge, 0);
+    if (stream_last[5] != transfer_edge)
+      fail($sformatf("forwarding vector transferred at %0d, planned %0d", stream_last[5], transfer_edge));
+    idle(700);
+
+    if (mask[55:0] != '0 && $countones(mask) == 2) begin
+      after = 1'b0;
+      if (data !== (value ^ mask[55:0]) || error !== 1'b1)
+        fail($sformatf("poisoned slot at offset %0d read %0d error %0d, expected %0d error 1",
+                       offset, data, error, value ^ mask[55:0]));
+    end else if (data === value && error === 1'b1)
+      after = 1'b0;
+    else if (data === current_value(counter) && error === 1'b0)
+      after = 1'b1;
+    else begin
+      after = 1'b0;
+      fail($sformatf("offset %0d read %0d error %0d, expected %0d error 1 or %0d error 0",
+                     offset, data, error, value, current_value(counter)));
+    end
+    $display("forwarding trial, offset %0d: read %0d error %0d", offset, data, error);
+  endtask
+
+  task automatic test_ecc_forward();
+    int          low;
+    int          high;
+    int          middle;
+    bit          after;
+    logic [55:0] value;
+    logic [63:0] mask;
+
+    preload();
+
+    // Bisect the read offset down to the first read after the update,
+    // which takes the read cycle right behind it and is forwarded.
+    low  = 150;
+    high = 650;
+    forward_trial(low, 64'd1 << 2, after);
+    if (after)
+      fail_now("read at the shortest offset came after the update");
+    forward_trial(high, 64'd1 << 2, after);
+    if (!after)
+      fail_now("read at the longest offset came before the update");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      forward_trial(middle, 64'd1 << (middle % 56), after);
+      if (after)
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("first read after the update at offset %0d", high);
+    for (int step = 0; step < 3; step++)
+      forward_trial(high + step, 64'd1 << (50 - step), after);
+    forward_trial(low, 64'd1 << 57, after);
+
+    // Poisoned slot at the forwarded offset
+    value = current_value(counter_of(1, 5, 0));
+    mask  = (64'd1 << 6) | (64'd1 << 44);
+    forward_trial(high, mask, after);
+    exact_read(1, 5, 0, 1'b1, value ^ mask[55:0], 1'b1, "forwarded poisoned slot, clear");
+    ledger_forgive(counter_of(1, 5, 0));
+    exact_read(1, 5, 0, 1'b0, '0, 1'b0, "forwarded poisoned slot after clear");
+
+    drain(600);
+    final_readout(5, 5);
+  endtask
+
+  // Core reset of minimum length while a register access is in flight.
+  task automatic core_reset_in_access(int delay_ns, bit must_be_zero, int bank);
+    logic [11:0] address;
+    bit          clear;
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    realtime     ack_time;
+    int          counter;
+
+    address = address_of(bank, $urandom_range(15), $urandom_range(SLOTS - 1));
+    clear   = bank[0];
+    counter = counter_of(bank, address[9:4], address[3:0]);
+    @(negedge mgmt_clk);
+    host_idle_time = $realtime;
+    fork
+      begin
+        reg_access(address, clear, data, error, ack_edge, 200);
+        ack_time = $realtime;
+      end
+      begin
+        #(delay_ns);
+        core_reset(4);
+      end
+    join
+    if (must_be_zero) begin
+      if (data != '0 || error)
+        fail($sformatf("request held across the core reset read %0d error %0d", data, error));
+      if (ack_time < edge_ns(reset_r + 76))
+        fail("request held across the core reset acknowledged before the core side took requests");
+    end else if (error || (data != '0 && data > prior_value[counter]))
+      fail($sformatf("request %0d ns before the core reset read %0d error %0d, at most %0d",
+                     delay_ns, data, error, prior_value[counter]));
+  endtask
+
+  // Request raised in the first mgmt_clk cycle after rst_n rises.
+  task automatic core_reset_then_access();
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    fork
+      core_reset(4);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        @(negedge mgmt_clk);
+        host_idle_time = $realtime;
+        reg_access(address_of(2, 4, 1), 1'b0, data, error, ack_edge, 200);
+        if (data != '0 || error)
+          fail($sformatf("request after the core reset read %0d error %0d", data, error));
+        if ($realtime < edge_ns(reset_r + 76))
+          fail("request after the core reset acknowledged before the core side took requests");
+      end
+    join
+  endtask
+
+  task automatic test_reset_core();
+    int delays [0:3] = '{0, 6, 14, 24};
+
+    clear_streams();
+    generate_traffic(0, 15, 900);
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    start_polling(-1, 25);
+    idle(500);
+    for (int index = 0; index < 4; index++) begin
+      stop_polling();
+      core_reset_in_access(delays[index], index == 0, index);
+      start_polling(-1, 25);
+      idle(400);
+    end
+    stop_polling();
+    core_reset_then_access();
+    start_polling(-1, 25);
+    idle(1200);
+    stop_polling();
+    traffic_on = 1'b0;
+    drain(600);
+    final_readout(0, 15);
+  endtask
+
+  // Counters of rows 14 and 15 are static here, so an outcome is exact.
+  function automatic int static_counter(int start, logic [55:0] avoid_first, logic [55:0] avoid_second);
+    int counter;
+    for (int step = 0; step < 128; step++) begin
+      counter = counter_of((start + step) % 4, 14 + ((start + step) / 4) % 2, ((start + step) / 8) % SLOTS);
+      if (current_value(counter) != '0 && current_value(counter) != avoid_first && current_value(counter) != avoid_second)
+        return counter;
+    end
+    return -1;
+  endfunction
+
+  // Management reset of minimum length at edge offset of an access. A
+  // holding host keeps its request across the reset, the other drops it
+  // and raises a new one in the first cycle after the reset.
+  task automatic mgmt_reset_in_access(int offset, bit hold, bit clear, int start);
+    int          first;
+    int          second;
+    logic [55:0] first_value;
+    logic [55:0] data;
+    bit          error;
+    bit          acked;
+    longint      ack_edge;
+
+    first       = static_counter(start, '0, '0);
+    first_value = current_value(first);
+    second      = static_counter(start + 37, first_value, first_value);
+    if (first < 0 || second < 0)
+      fail_now("no nonzero static counter left");
+
+    @(negedge mgmt_clk);
+    while (reg_ack !== 1'b0)
+      @(negedge mgmt_clk);
+    reg_addr        = address_of(first / 256, (first / 16) % 16, first % 16);
+    reg_clear       = clear;
+    reg_req         = 1'b1;
+    host_request_id = host_request_id + 1;
+    acked           = 1'b0;
+    for (int step = 0; step < offset; step++) begin
+      @(negedge mgmt_clk);
+      if (reg_req && reg_ack === 1'b1) begin
+        acked = 1'b1;
+        data  = reg_rdata;
+        error = reg_error;
+        reg_req = 1'b0;
+      end
+    end
+
+    // Reset, with the host watching
+    mgmt_rst_n = 1'b0;
+    reset_m    = mgmt_cycle + 1;
+    reset_q    = -1;
+    if (!hold)
+      reg_req = 1'b0;
+    for (int step = 0; step < 8; step++) begin
+      @(negedge mgmt_clk);
+      if (reg_req && reg_ack === 1'b1) begin
+        acked = 1'b1;
+        data  = reg_rdata;
+        error = reg_error;
+        reg_req = 1'b0;
+      end
+    end
+    mgmt_rst_n = 1'b1;
+    reset_q    = mgmt_cycle + 1;
+    @(negedge mgmt_clk);
+
+    if (acked) begin
+      if (data != first_value || error)
+        fail($sformatf("access acknowledged before the management reset read %0d error %0d, expected %0d",
+                       data, error, first_value));
+      if (clear)
+        cleared[first] += first_value;
+    end else if (hold) begin
+      do
+        @(negedge mgmt_clk);
+      while (reg_ack !== 1'b1 && mgmt_cycle < reset_q + 40);
+      if (reg_ack !== 1'b1)
+        fail_now("request held across the management reset not served");
+      if (mgmt_cycle < reset_q + 6)
+        fail($sformatf("held request acknowledged at Q+%0d", mgmt_cycle - reset_q));
+      if (!((reg_rdata == first_value) || (clear && reg_rdata == '0)) || reg_error)
+        fail($sformatf("request held across the management reset read %0d error %0d, expected %0d",
+                       reg_rdata, reg_error, first_value));
+      reg_req = 1'b0;
+      while (reg_ack !== 1'b0)
+        @(negedge mgmt_clk);
+      if (clear)
+        cleared[first] += first_value;
+    end else begin
+      host_idle_time = $realtime;
+      reg_access(address_of(second / 256, (second / 16) % 16, second % 16), 1'b0, data, error, ack_edge, 24);
+      if (data != current_value(second) || error)
+        fail($sformatf("first access after the management reset read %0d error %0d, expected %0d",
+                       data, error, current_value(second)));
+      if (ack_edge < reset_q + 6)
+        fail($sformatf("first access after the management reset acknowledged at Q+%0d", ack_edge - reset_q));
+      reg_access(address_of(first / 256, (first / 16) % 16, first % 16), 1'b0, data, error, ack_edge, 0);
+      if (clear && data == '0)
+        cleared[first] += first_value;
+      else if (data != first_value || error)
+        fail($sformatf("access cut short by the management reset left %0d error %0d, expected %0d",
+                       data, error, first_value));
+    end
+    host_idle_time = $realtime;
+    idle(20);
+  endtask
+
+  task automatic test_reset_mgmt();
+    clear_streams();
+    generate_traffic(0, 13, 1800);
+    generate_traffic(14, 15, 30);
+    power_up(16, 10);
+    start_traffic(up_cycle);
+    idle(800);
+
+    mgmt_period = 4.013;
+    for (int offset = 0; offset < 12; offset++) begin
+      mgmt_reset_in_access(offset, 1'b0, offset % 2, offset * 3);
+      mgmt_reset_in_access(offset, 1'b1, (offset + 1) % 2, offset * 5 + 1);
+    end
+    mgmt_period = 4.0;
+    start_polling(-1, 25);
+    idle(300);
+    stop_polling();
+    traffic_on = 1'b0;
+    drain(600);
+    final_readout(0, 15);
+  endtask
+
+  // Both resets at minimum length from power-up, then together in mid
+  // traffic with a request held and with one raised after.
+  task automatic test_reset_both();
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+
+    clear_streams();
+    generate_traffic(0, 15, 700);
+    start_traffic(0);
+    fork
+      power_up(4, 8);
+      begin
+        @(negedge mgmt_clk);
+        host_idle_time = $realtime;
+        reg_access(address_of(3, 7, 2), 1'b0, data, error, ack_edge, 200);
+        if (data != '0 || error)
+          fail($sformatf("request held across power-up read %0d error %0d", data, error));
+      end
+    join
+    start_polling(-1, 25);
+    idle(1000);
+    stop_polling();
+
+    // Together, request held
+    @(negedge mgmt_clk);
+    host_idle_time = $realtime;
+    fork
+      begin
+        reg_access(address_of(0, 9, 0), 1'b1, data, error, ack_edge, 200);
+        if (data != '0 || error)
+          fail($sformatf("request held across both resets read %0d error %0d", data, error));
+      end
+      core_reset(4);
+      mgmt_reset(8);
+    join
+    start_polling(-1, 25);
+    idle(800);
+    stop_polling();
+
+    // Management reset first, core reset inside it, new request after
+    @(negedge mgmt_clk);
+    fork
+      mgmt_reset(8);
+      begin
+        #9.0;
+        core_reset(4);
+      end
+      begin
+        wait (mgmt_rst_n === 1'b0);
+        wait (mgmt_rst_n === 1'b1);
+        @(negedge mgmt_clk);
+        host_idle_time = $realtime;
+        reg_access(address_of(1, 12, 4), 1'b0, data, error, ack_edge, 200);
+        if (data != '0 || error)
+          fail($sformatf("request after both resets read %0d error %0d", data, error));
+      end
+    join
+    start_polling(-1, 25);
+    idle(1000);
+    stop_polling();
+    traffic_on = 1'b0;
+    drain(600);
+    final_readout(0, 15);
+  endtask
+
+  // ===============================================================
+  // Run
+  // ===============================================================
+  initial begin
+    errors           = 0;
+    cycle            = 0;
+    mgmt_cycle       = 0;
+    reset_a          = 1;
+    reset_r          = -1;
+    reset_m          = 1;
+    reset_q          = -1;
+    engine_up        = 1'b0;
+    up_cycle         = 0;
+    traffic_on       = 1'b0;
+    stream_base      = 0;
+    transfers        = 0;
+    stall_cycles     = 0;
+    ready_low_cycles = 0;
+    first_ready_low  = "";
+    window_start     = 0;
+    window_end       = 0;
+    window_transfers = 0;
+    window_stalls    = 0;
+    use_file_totals  = 1'b0;
+    host_request_id  = 0;
+    host_idle_time   = -1.0;
+    last_sample_edge = -100;
+    poll_on          = 1'b0;
+    poll_busy        = 1'b0;
+    polls            = 0;
+    ack_prev         = 1'b0;
+    req_next         = 1'b0;
+    ack_request      = -1;
+    ack_count        = 0;
+    ack_data         = '0;
+    ack_error        = 1'b0;
+    req_low_edge     = -1;
+    for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+      ready_seen[stream]    = 1'b0;
+      offered_at_up[stream] = 1'b0;
+    end
+    clear_streams();
+    ledger_reset();
+    clear_flips();
+
+    // Pins
+    clk             = 1'b0;
+    mgmt_clk        = 1'b0;
+    rst_n           = 1'b0;
+    mgmt_rst_n      = 1'b0;
+    rx_status_valid = '0;
+    tx_status_valid = '0;
+    rx_status_data  = '0;
+    tx_status_data  = '0;
+    reg_req         = 1'b0;
+    reg_clear       = 1'b0;
+    reg_addr        = '0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    mgmt_period     = 4.0;
+    mgmt_offset     = 1.37;
+    watchdog_cycles = 150000;
+    void'($urandom(seed));
+    $display("test %s, clk period %0.3f ns", test_name, core_period);
+
+    fork
+      run_core_clock();
+      run_mgmt_clock();
+      run_watchdog();
+      run_stream_driver();
+      run_ack_monitor();
+    join_none
+
+    case (test_name)
+      "workload":    test_workload();
+      "inphase":     test_contract("inphase", -1);
+      "spaced6":     test_contract("spaced6", 2);
+      "idle":        test_idle();
+      "lengths":     test_lengths();
+      "ecc_single":  test_ecc_single();
+      "ecc_double":  test_ecc_double();
+      "ecc_forward": test_ecc_forward();
+      "reset_core":  test_reset_core();
+      "reset_mgmt":  test_reset_mgmt();
+      "reset_both":  test_reset_both();
+      default:       fail_now($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// ======================================================================
+// ICGx1_ASAP7_75t_R.sv          Clock gate cell model for local runs
+// ======================================================================
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch <= ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
