@@ -94,14 +94,19 @@ module mib_combiner
   end
 
   mib_combiner_delta u_delta (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .vector      (vector),
-    .accumulate  (accept),
-    .first       (vector_first),
-    .total_carry (total_carry),
-    .move        (move),
-    .deltas      (send_data)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .freeze       (freeze),
+    .fetch_valid  (fetch_valid),
+    .fetch_first  (fetch_first),
+    .fetch_vector (read_data[ENTRY_BITS-1:CAST_LSB]),
+    .vector       (vector),
+    .accumulate   (accept),
+    .first        (vector_first),
+    .total_carry  (total_carry),
+    .move         (move),
+    .deltas       (send_data)
   );
 
   // ---------------------------------------------------------------
@@ -260,8 +265,8 @@ module mib_combiner
   // ---------------------------------------------------------------
   // A timer stops at the flush limit, and a selected or empty stream
   // restarts it at zero.
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS_PER_IN; stream++) begin
+  for (genvar stream = 0; stream < STREAMS_PER_IN; stream++) begin : g_timer
+    always_ff @(posedge clk) begin
       if (reset || fill[stream] == '0 || (start && select_stream == STREAM_BITS'(stream))) begin
         timer[stream] <= '0;
       end else if (!timer[stream][TIMER_BITS-1]) begin

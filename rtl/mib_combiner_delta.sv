@@ -7,7 +7,13 @@ module mib_combiner_delta
   localparam int ENTRY_BITS = ERRORS_LSB + ERRORS_BITS
 ) (
   input  logic                                clk,
+  input  logic                                reset,
   input  logic                                scan_en,
+
+  input  logic                                freeze,
+  input  logic                                fetch_valid,
+  input  logic                                fetch_first,
+  input  logic [ENTRY_BITS-1:CAST_LSB]        fetch_vector,
 
   input  logic [ENTRY_BITS-1:0]               vector,
   input  logic                                accumulate,
@@ -26,40 +32,67 @@ module mib_combiner_delta
   // ---------------------------------------------------------------
   // Decode
   // ---------------------------------------------------------------
+  typedef struct packed {
+    logic [ROW_SLOTS-1:0] class_slots;
+    logic [CODES-1:0]     priority_codes;
+    logic [CODES-1:0]     queue_codes;
+  } slot_select_t;
+
+  // Slot 0 counts every vector, and cast 3 hits no slot
+  function automatic slot_select_t decode(logic [ENTRY_BITS-1:CAST_LSB] entry);
+    logic [CAST_BITS-1:0]     entry_cast;
+    logic [PRIORITY_BITS-1:0] entry_priority;
+    logic [QUEUE_BITS-1:0]    entry_queue;
+    logic [SIZE_BITS-1:0]     entry_size;
+    logic [ROW_SLOTS-1:0]     class_slots;
+    logic [CODES-1:0]         priority_codes;
+    logic [CODES-1:0]         queue_codes;
+
+    entry_cast     = entry[CAST_LSB     +: CAST_BITS];
+    entry_priority = entry[PRIORITY_LSB +: PRIORITY_BITS];
+    entry_queue    = entry[QUEUE_LSB    +: QUEUE_BITS];
+    entry_size     = entry[SIZE_LSB     +: SIZE_BITS];
+
+    class_slots                            = '0;
+    class_slots[0]                         = 1'b1;
+    class_slots[CAST_SLOT]                 = (entry_cast == CAST_UNICAST);
+    class_slots[CAST_SLOT + 1]             = (entry_cast == CAST_MULTICAST);
+    class_slots[CAST_SLOT + 2]             = (entry_cast == CAST_BROADCAST);
+    class_slots[ERROR_SLOT +: ERRORS_BITS] = entry[ERRORS_LSB +: ERRORS_BITS];
+    for (int code = 0; code < 2**SIZE_BITS; code++) begin
+      class_slots[SIZE_SLOT + code] = (entry_size == SIZE_BITS'(code));
+    end
+    for (int code = 0; code < CODES; code++) begin
+      priority_codes[code] = (entry_priority == PRIORITY_BITS'(code));
+      queue_codes[code]    = (entry_queue == QUEUE_BITS'(code));
+    end
+    return {class_slots, priority_codes, queue_codes};
+  endfunction
+
   logic [LENGTH_BITS-1:0]   length;
   logic [CAST_BITS-1:0]     cast;
   logic [PRIORITY_BITS-1:0] priority_code;
   logic [QUEUE_BITS-1:0]    queue;
   logic [SIZE_BITS-1:0]     size_class;
-  logic [ERRORS_BITS-1:0]   errors;
-  logic [ROW_SLOTS-1:0]     class_hit;
-  logic [CODES-1:0]         priority_hit;
-  logic [CODES-1:0]         queue_hit;
+  slot_select_t             hit;
+  slot_select_t             fetch_hit;
+  slot_select_t             enable;
 
   assign length        = vector[LENGTH_LSB   +: LENGTH_BITS];
   assign cast          = vector[CAST_LSB     +: CAST_BITS];
   assign priority_code = vector[PRIORITY_LSB +: PRIORITY_BITS];
   assign queue         = vector[QUEUE_LSB    +: QUEUE_BITS];
   assign size_class    = vector[SIZE_LSB     +: SIZE_BITS];
-  assign errors        = vector[ERRORS_LSB   +: ERRORS_BITS];
+  assign hit           = decode(vector[ENTRY_BITS-1:CAST_LSB]);
+  assign fetch_hit     = decode(fetch_vector);
 
-  // Slot 0 counts every vector, and cast 3 hits no slot
-  always_comb begin
-    class_hit                            = '0;
-    class_hit[0]                         = 1'b1;
-    class_hit[CAST_SLOT]                 = (cast == CAST_UNICAST);
-    class_hit[CAST_SLOT + 1]             = (cast == CAST_MULTICAST);
-    class_hit[CAST_SLOT + 2]             = (cast == CAST_BROADCAST);
-    class_hit[ERROR_SLOT +: ERRORS_BITS] = errors;
-    for (int code = 0; code < 2**SIZE_BITS; code++) begin
-      class_hit[SIZE_SLOT + code] = (size_class == SIZE_BITS'(code));
-    end
-  end
-
-  always_comb begin
-    for (int code = 0; code < CODES; code++) begin
-      priority_hit[code] = (priority_code == PRIORITY_BITS'(code));
-      queue_hit[code]    = (queue == QUEUE_BITS'(code));
+  // Slot gate enables are decoded a cycle early from the SRAM output and
+  // track the vector register, so each gate is driven straight from a flop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable <= '0;
+    end else if (!freeze) begin
+      enable <= fetch_valid ? (fetch_hit | {$bits(slot_select_t){fetch_first}}) : '0;
     end
   end
 
@@ -132,9 +165,10 @@ module mib_combiner_delta
         .clk         (clk),
         .move_clk    (move_clk),
         .scan_en     (scan_en),
+        .enable      (enable.class_slots[slot]),
         .accumulate  (accumulate),
         .first       (first),
-        .hit         (class_hit[slot]),
+        .hit         (hit.class_slots[slot]),
         .sum         (sum),
         .octets      (class_octets[slot]),
         .frame_delta (deltas[0][BASE +: DELTA_BITS]),
@@ -159,9 +193,10 @@ module mib_combiner_delta
         .clk         (clk),
         .move_clk    (move_clk),
         .scan_en     (scan_en),
+        .enable      (enable.priority_codes[code]),
         .accumulate  (accumulate),
         .first       (first),
-        .hit         (priority_hit[code]),
+        .hit         (hit.priority_codes[code]),
         .sum         (priority_sum),
         .octets      (priority_octets[code]),
         .frame_delta (deltas[2][FRAME_BASE +: DELTA_BITS]),
@@ -172,9 +207,10 @@ module mib_combiner_delta
         .clk         (clk),
         .move_clk    (move_clk),
         .scan_en     (scan_en),
+        .enable      (enable.queue_codes[code]),
         .accumulate  (accumulate),
         .first       (first),
-        .hit         (queue_hit[code]),
+        .hit         (hit.queue_codes[code]),
         .sum         (queue_sum),
         .octets      (queue_octets[code]),
         .frame_delta (deltas[3][FRAME_BASE +: DELTA_BITS]),

@@ -11,6 +11,7 @@ module mib_combiner_slot
   input  logic                  move_clk,
   input  logic                  scan_en,
 
+  input  logic                  enable,
   input  logic                  accumulate,
   input  logic                  first,
   input  logic                  hit,
@@ -21,21 +22,27 @@ module mib_combiner_slot
   output logic [DELTA_BITS-1:0] octet_delta
 );
 
-  // A slot is clocked only when the vector hits it or a batch starts,
-  // so between those edges it needs no hold path.
+  // The gate opens for every vector that hits the slot or starts a batch.
+  // Accept arrives late from the octet carry, so it holds the registers
+  // at their D inputs rather than closing the gate.
   logic                  slot_clk;
+  logic                  update;
   logic [FRAME_BITS-1:0] frames;
   logic [FRAME_BITS-1:0] frames_buffered;
 
   mib_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (accumulate & (hit | first)),
+    .enable      (enable),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
+  assign update = accumulate & (hit | first);
+
   always_ff @(posedge slot_clk) begin
-    frames <= first ? FRAME_BITS'(hit) : frames + 1'b1;
+    if (update) begin
+      frames <= first ? FRAME_BITS'(hit) : frames + 1'b1;
+    end
   end
 
   always_ff @(posedge move_clk) begin
@@ -48,7 +55,9 @@ module mib_combiner_slot
     logic [DELTA_BITS-1:0] octets_buffered;
 
     always_ff @(posedge slot_clk) begin
-      octets <= hit ? sum : '0;
+      if (update) begin
+        octets <= hit ? sum : '0;
+      end
     end
 
     always_ff @(posedge move_clk) begin
