@@ -438,6 +438,7 @@ module mib_engine_tb;
     logic [47:0]  word;
     bit           all_low;
     bit           all_high;
+    bit           unexplained_low;
 
     forever begin
       @(negedge clk);
@@ -470,13 +471,18 @@ module mib_engine_tb;
         for (int stream = 0; stream < STREAM_COUNT; stream++)
           offered_at_up[stream] = offering[stream];
       end
-      if (engine_up && !all_high) begin
-        if (ready_low_cycles == 0)
-          for (int stream = STREAM_COUNT - 1; stream >= 0; stream--)
-            if (!ready_seen[stream])
-              first_ready_low = $sformatf("first after edge %0d on stream %0d", cycle, stream);
+
+      // Ready low after a transfer is allowed for 4 cycles, while the
+      // round robin writes the input register into the FIFO.
+      unexplained_low = 1'b0;
+      for (int stream = STREAM_COUNT - 1; stream >= 0; stream--)
+        if (engine_up && !ready_seen[stream] && (stream_last[stream] < 0 || cycle - stream_last[stream] >= 4)) begin
+          if (ready_low_cycles == 0)
+            first_ready_low = $sformatf("first after edge %0d on stream %0d", cycle, stream);
+          unexplained_low = 1'b1;
+        end
+      if (unexplained_low)
         ready_low_cycles = ready_low_cycles + 1;
-      end
       if (reset_r >= 0 && cycle >= reset_r + 70 && all_high && !engine_up) begin
         engine_up = 1'b1;
         up_cycle  = cycle;
@@ -722,8 +728,11 @@ module mib_engine_tb;
       edge_index  = mgmt_cycle;
       ack_now     = (reg_ack === 1'b1);
       req_sampled = req_next;
-      reset_low   = reset_m >= 0 && edge_index >= reset_m + 2 && (reset_q < 0 || edge_index <= reset_q + 1);
-      reset_ramp  = reset_m >= 0 && edge_index >= reset_m && edge_index <= reset_m + 1;
+      // The management reset acts from edge M+3. An acknowledge that rises
+      // up to M+2 belongs to the access in flight, even when the host has
+      // dropped reg_req with the reset.
+      reset_low   = reset_m >= 0 && edge_index >= reset_m + 3 && (reset_q < 0 || edge_index <= reset_q + 2);
+      reset_ramp  = reset_m >= 0 && edge_index >= reset_m && edge_index <= reset_m + 2;
 
       if (edge_index >= 3) begin
         if (reset_low && ack_now)
@@ -1309,7 +1318,7 @@ module mib_engine_tb;
       while (reg_ack !== 1'b1 && mgmt_cycle < reset_q + 40);
       if (reg_ack !== 1'b1)
         fail_now("request held across the management reset not served");
-      if (mgmt_cycle < reset_q + 6)
+      if (mgmt_cycle < reset_q + 7)
         fail($sformatf("held request acknowledged at Q+%0d", mgmt_cycle - reset_q));
       if (!((reg_rdata == first_value) || (clear && reg_rdata == '0)) || reg_error)
         fail($sformatf("request held across the management reset read %0d error %0d, expected %0d",
@@ -1325,7 +1334,7 @@ module mib_engine_tb;
       if (data != current_value(second) || error)
         fail($sformatf("first access after the management reset read %0d error %0d, expected %0d",
                        data, error, current_value(second)));
-      if (ack_edge < reset_q + 6)
+      if (ack_edge < reset_q + 7)
         fail($sformatf("first access after the management reset acknowledged at Q+%0d", ack_edge - reset_q));
       reg_access(address_of(first / 256, (first / 16) % 16, first % 16), 1'b0, data, error, ack_edge, 0);
       if (clear && data == '0)

@@ -150,7 +150,8 @@ module mib_xcheck_tb;
     rst_n           = 1'b0;
     mgmt_rst_n      = 1'b0;
 
-    // Minimum lengths, four clk and eight mgmt_clk cycles
+    // Minimum lengths, four clk and eight mgmt_clk cycles. Edge 1 of each
+    // clock is A or M, so ready is judged from A+2 and reg_ack from M+3.
     fork
       begin
         wait (cycle == 3);
@@ -161,7 +162,7 @@ module mib_xcheck_tb;
         rst_n = 1'b1;
       end
       begin
-        wait (mgmt_cycle == 3);
+        wait (mgmt_cycle == 4);
         @(negedge mgmt_clk);
         mgmt_judged = 1'b1;
         wait (mgmt_cycle == 8);

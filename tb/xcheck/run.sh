@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/tb/xcheck
+build=${MIB_XCHECK_BUILD:-build/tb/xcheck}
 mkdir -p "$build"
 packages=$(ls rtl/mib_pkg.sv rtl/*_pkg.sv | awk '!seen[$0]++')
 sources=$(ls rtl/mib_*.sv | grep -v '_pkg\.sv$')
