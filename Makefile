@@ -57,15 +57,6 @@ early: early-bank early-engine
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-CI_STEPS := model cases-check xcheck function bank-global bank-targets early
-
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	scripts/ci.sh
