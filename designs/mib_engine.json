@@ -71,7 +71,8 @@
       "+test=ecc_forward",
       "+test=reset_core",
       "+test=reset_mgmt",
-      "+test=reset_both +verilator+rand+reset+2"
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1436,6 +1436,99 @@ module mib_engine_tb;
   endtask
 
   // ===============================================================
+  // Wide counts and flip sweep
+  // ===============================================================
+  // Preloads cycle through a random value, its complement, a run of ones
+  // above a low part about to carry, and a value about to wrap at 2^56.
+  function automatic logic [55:0] wide_value(int bank, int row, int slot, logic [55:0] previous);
+    logic [55:0] value;
+    int          run;
+
+    value = 56'({$urandom, $urandom});
+    if (row % 4 == 1)
+      value = ~previous;
+    else if (row % 4 == 2) begin
+      run          = (row * 7 + slot * 3 + bank) % 43;
+      value[55:14] = value[55:14] | ((42'd1 << run) - 42'd1);
+      value[13:0]  = 14'h3FFF - 14'($urandom_range(3));
+    end else if (row % 4 == 3)
+      value = 56'hFF_FFFF_FFFF_FFFF - 56'($urandom_range(3));
+    return value;
+  endfunction
+
+  // Eight consecutive indices of a stream reach every slot of every bank.
+  function automatic logic [47:0] wide_vector(int stream, int index);
+    logic [47:0] vector;
+    vector = '0;
+    vector[LENGTH_LSB +: LENGTH_BITS]     = 14'($urandom_range(1518, 64));
+    vector[CAST_LSB +: CAST_BITS]         = 2'((index + stream) % 3);
+    vector[PRIORITY_LSB +: PRIORITY_BITS] = 3'(index + stream);
+    vector[QUEUE_LSB +: QUEUE_BITS]       = 3'(3 * index + stream);
+    vector[SIZE_LSB +: SIZE_BITS]         = 3'(5 * index + stream);
+    vector[ERRORS_LSB +: ERRORS_BITS]     = 4'($urandom);
+    if (index % 11 == 5)
+      vector[RESERVED_LSB +: RESERVED_BITS] = 19'($urandom_range(19'h7FFFF, 1));
+    return vector;
+  endfunction
+
+  // One single-bit flip in every slot of rows 0 to 15. Over rows and
+  // rounds a slot of one bank sees every bit position of its word. Round
+  // 0 also writes the preload, as the codeword XORed onto the swept zero.
+  task automatic post_wide_flips(int round);
+    logic [55:0] previous [0:SLOTS-1];
+    logic [55:0] value;
+    logic [63:0] mask;
+    int          applied;
+    int          words;
+
+    applied = row_flips_applied;
+    words   = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = 0; row < STREAM_COUNT; row++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          mask = 64'd1 << ((row * 4 + round + 7 * slot + 13 * bank) % 64);
+          if (round == 0) begin
+            value          = wide_value(bank, row, slot, previous[slot]);
+            previous[slot] = value;
+            accepted_total[counter_of(bank, row, slot)] = value;
+            mask = mask ^ codeword(value);
+          end
+          flip_slot(bank, row, slot, mask);
+          if (slot < RAMS)
+            words = words + 1;
+        end
+    #0.1;
+    if (row_flips_applied != applied + words)
+      fail_now($sformatf("round %0d: SRAM models took %0d of %0d flipped words",
+                         round, row_flips_applied - applied, words));
+  endtask
+
+  // Even rounds fill whole batches. Odd rounds leave 3 to 6 vectors per
+  // stream, which every stream flushes at the same time, so that short
+  // batches meet a full crossbar and wait in the combiner buffers.
+  task automatic test_wide();
+    longint base;
+    int     count;
+
+    clear_streams();
+    power_up(16, 10);
+    start_traffic(up_cycle);
+
+    for (int round = 0; round < 8; round++) begin
+      post_wide_flips(round);
+      base = cycle + 4;
+      for (int stream = 0; stream < STREAM_COUNT; stream++) begin
+        count = (round % 2 == 0) ? BATCH_MAX : 3 + (stream + round / 2) % 4;
+        for (int index = 0; index < count; index++)
+          append_vector(stream, wide_vector(stream, stream_count[stream]), 6, base);
+      end
+      drain(600);
+    end
+    $display("%0d transfers, %0d flips applied", transfers, row_flips_applied);
+    final_readout(0, 15);
+  endtask
+
+  // ===============================================================
   // Run
   // ===============================================================
   initial begin
@@ -1530,6 +1623,7 @@ module mib_engine_tb;
       "reset_core":  test_reset_core();
       "reset_mgmt":  test_reset_mgmt();
       "reset_both":  test_reset_both();
+      "wide":        test_wide();
       default:       fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -109,4 +109,23 @@ package mib_tb_pkg;
     return '0;
   endfunction
 
+  // Check bits of a count: the XOR of the columns of its set bits
+  function automatic logic [7:0] hsiao_check(logic [55:0] data);
+    logic [7:0] check;
+    int         index;
+    check = '0;
+    index = 0;
+    for (int value = 0; value < 256; value++)
+      if ($countones(value[7:0]) == 3) begin
+        if (data[index])
+          check = check ^ value[7:0];
+        index = index + 1;
+      end
+    return check;
+  endfunction
+
+  function automatic logic [63:0] codeword(logic [55:0] data);
+    return {hsiao_check(data), data};
+  endfunction
+
 endpackage

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${MIB_TB_BUILD:-build/tb/local}
-all_tests="workload inphase spaced6 idle lengths ecc_single ecc_double ecc_forward reset_core reset_mgmt reset_both"
+all_tests="workload inphase spaced6 idle lengths ecc_single ecc_double ecc_forward reset_core reset_mgmt reset_both wide"
 tests=${*:-$all_tests}
 mkdir -p "$build"
 
