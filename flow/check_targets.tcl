@@ -119,12 +119,16 @@ foreach inst [$block getInsts] {
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set west [expr {$centre_x < [$die dx] / 2.0}]
   if {$level eq "mib_bank"} {
-    # Each column hangs from the north edge, one SRAM abutting the next.
+    # Each column hangs from the north edge, one SRAM under the next.
+    # Gaps of up to two M4 pitches put the pins on the tracks and keep
+    # them clear of the SRAM below.
     set expected [expr {$west ? "MY" : "R0"}]
     set side [expr {$west ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
-    set hung [expr {[$box yMax] == [$die yMax]}]
+    set slack [ord::microns_to_dbu 0.096]
+    set hung [expr {[$die yMax] - [$box yMax] <= $slack}]
     foreach other $macro_boxes {
-      if {[$other yMin] == [$box yMax] && [$other xMin] == [$box xMin]} { set hung 1 }
+      set gap [expr {[$other yMin] - [$box yMax]}]
+      if {$gap >= 0 && $gap <= $slack && [$other xMin] == [$box xMin]} { set hung 1 }
     }
     verdict [expr {$orient eq $expected && $side && $hung}] "macro $name" \
       "$orient, expected $expected, on the [expr {$west ? "west" : "east"}] edge: $side, stacked from the north edge: $hung"
@@ -223,7 +227,70 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain] && $scan}] "scan flops" "$scan scan flops, [llength $plain] plain"
 verdict [expr {!$loose}] "scan enable" "$loose scan flops without SE"
-puts "NOTE  chains                       stitched after placement, not checked here"
+
+# Chains are traced from scan_in to scan_out once they are stitched,
+# through port, hold and delay buffers. A hardened block on the way
+# counts as a link of its own.
+proc next_sink {net {depth 0}} {
+  if {$depth > 20} { return {open} }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock] && [string match scan_in* $pin]} { return [list block $inst $pin] }
+    if {[string match SDF* [$master getName]] && $pin eq "SI"} { return [list flop $inst] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      set found [next_sink [$out getNet] [expr {$depth + 1}]]
+      if {[lindex $found 0] ne "open"} { return $found }
+    }
+  }
+  return {open}
+}
+
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+if {!$stitched} {
+  puts "NOTE  chains                       not stitched yet"
+} else {
+  set lengths {}
+  set broken {}
+  set on_chains 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    set flops 0
+    set end ""
+    for {set step 0} {$step < 100000} {incr step} {
+      lassign [next_sink $net] kind object pin
+      if {$kind eq "flop"} {
+        incr flops
+        set net [[$object findITerm QN] getNet]
+      } elseif {$kind eq "block"} {
+        set net [[$object findITerm [string map {scan_in scan_out} $pin]] getNet]
+      } else {
+        if {$kind eq "port"} { set end [$object getName] }
+        break
+      }
+      if {$net eq "NULL"} break
+    }
+    if {$end ne "scan_out\[$chain\]"} { lappend broken "scan_in\[$chain\] ends at [expr {$end eq "" ? "an open net" : $end}]" }
+    incr on_chains $flops
+    dict set lengths $chain $flops
+  }
+  verdict [expr {![llength $broken]}] "chains whole" "[dict size $lengths] chains, [llength $broken] broken [lrange $broken 0 2]"
+  verdict [expr {$on_chains == $scan}] "chains cover the flops" "$on_chains of $scan scan flops on a chain"
+  puts [format "NOTE  %-28s %s" "chain lengths" [join [dict values $lengths] " "]]
+}
 
 if {$faults} {
   puts "check_targets: $faults targets missed"

@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 read_constraints $root/constraints/$level.func.sdc
 set_dont_use $dont_use
 
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 optimize_mirroring
 
 # Buffers added by the resizer join the supplies here.

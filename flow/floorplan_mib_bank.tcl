@@ -46,8 +46,14 @@ if {[llength $rams] != 4} { fail_stage "expected 4 SRAMs, found [llength $rams]"
 # by odb rather than place_macro, which keeps macros inside the rows.
 set ram_width  33.25
 set ram_height 46.8
-set upper [expr {$height - $ram_height}]
-set lower [expr {$height - 2 * $ram_height}]
+# The SRAM pins lie on the M4 tracks only when the macro's origin is on
+# the 48 nm M4 pitch, so the stack sits 16 nm below the north edge. The
+# lowest pin of an SRAM is 48 nm above its edge, which is closer than
+# the M4 spacing to the obstruction of an abutting SRAM, so the two of a
+# column are kept two pitches apart.
+set pitch 0.048
+set upper [expr {floor(($height - $ram_height) / $pitch) * $pitch}]
+set lower [expr {$upper - $ram_height - 2 * $pitch}]
 set east  [expr {$width - $ram_width}]
 set block [ord::get_db_block]
 foreach name $rams x [list 0 0 $east $east] y [list $upper $lower $upper $lower] \

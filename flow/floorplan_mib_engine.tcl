@@ -65,6 +65,23 @@ foreach {name side half orient} $banks {
 }
 
 # ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+# The channels between the banks of each pair carry wires only. A hard
+# placement blockage keeps every standard cell out of them, the port
+# and repair buffers too, so the south pins are buffered in the spine
+# and their wires run up the south channel unbuffered.
+# The global placer reads rows rather than blockages, so the rows in the
+# channels are removed as well.
+set channels {}
+foreach {bottom top} [list 0.0 $spine_bottom $spine_top $die_height] {
+  set box [list [ord::microns_to_dbu $bank_width] [ord::microns_to_dbu $bottom] \
+                [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $top]]
+  odb::dbBlockage_create $block {*}$box
+  lappend channels $box
+}
+
+# ----------------------------------------------------------------------
 # FIFOs
 # ----------------------------------------------------------------------
 # RX intakes take the west end of the spine and TX intakes the east end.
@@ -102,6 +119,18 @@ foreach row [$block getRows] {
     set box [$inst getBBox]
     if {[$rbox xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$rbox xMax] &&
         [$rbox yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$rbox yMax]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# Channel rows
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {[$rbox yMin] < $y1 && $y0 < [$rbox yMax] && [$rbox xMin] < $x1 && $x0 < [$rbox xMax]} {
       odb::dbRow_destroy $row
       break
     }

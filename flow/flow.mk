@@ -31,7 +31,10 @@ mib_orfs = cd $(MIB_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 mib_results = $(MIB_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-$(MIB_BUILD)/mib_bank/synth.v: $(MIB_BANK_SOURCES)
+# The bank's netlist changes with its own files only.
+MIB_BANK_OWN := $(addprefix $(MIB_ROOT)/rtl/,mib_pkg.sv mib_secded_pkg.sv mib_clock_gate.sv mib_row_ram.sv \
+	mib_secded_encode.sv mib_secded_decode.sv mib_bank_slot.sv mib_bank.sv)
+$(MIB_BUILD)/mib_bank/synth.v: $(MIB_BANK_OWN)
 $(MIB_BUILD)/mib_engine/synth.v: $(MIB_ENGINE_SOURCES) $(MIB_ROOT)/flow/synth_blackbox.tcl
 # ORFS does not see a change of its config, so each run starts clean.
 # The run stops at the netlist, since its database step would need the
@@ -68,19 +71,75 @@ $(MIB_BUILD)/%/4_place.odb: $(MIB_BUILD)/%/4_2_repair.odb $(MIB_ROOT)/flow/detai
 	$(call mib_openroad,$*,detail_place,4_3_detail)
 
 # ----------------------------------------------------------------------
+# Scan, clock tree and routing (OpenROAD)
+# ----------------------------------------------------------------------
+# The repair stages load SS and FF together, so that setup is held at
+# SS while hold is mended at FF.
+mib_two_corners := MIB_CORNERS="SS FF"
+
+$(MIB_BUILD)/%/5_1_scan.odb: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/scan_chains_%.tcl $(mib_common)
+	$(call mib_openroad,$*,scan_chains_$*,5_1_scan)
+
+$(MIB_BUILD)/%/5_2_cts.odb: $(MIB_BUILD)/%/5_1_scan.odb $(MIB_ROOT)/flow/cts.tcl $(mib_common)
+	$(call mib_openroad,$*,cts,5_2_cts)
+
+$(MIB_BUILD)/%/5_3_repair.odb: $(MIB_BUILD)/%/5_2_cts.odb $(MIB_ROOT)/flow/cts_repair.tcl $(mib_common)
+	$(call mib_openroad,$*,cts_repair,5_3_repair,$(mib_two_corners))
+
+$(MIB_BUILD)/%/6_1_grt.odb: $(MIB_BUILD)/%/5_3_repair.odb $(MIB_ROOT)/flow/global_route.tcl $(mib_common)
+	$(call mib_openroad,$*,global_route,6_1_grt,$(mib_two_corners))
+
+$(MIB_BUILD)/%/6_2_route.odb: $(MIB_BUILD)/%/6_1_grt.odb $(MIB_ROOT)/flow/detail_route.tcl $(mib_common)
+	$(call mib_openroad,$*,detail_route,6_2_route)
+
+$(MIB_BUILD)/%/6_3_eco.odb: $(MIB_BUILD)/%/6_2_route.odb $(MIB_ROOT)/flow/eco_timing.tcl $(mib_common)
+	$(call mib_openroad,$*,eco_timing,6_3_eco,$(mib_two_corners))
+
+$(MIB_BUILD)/%/final.odb $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/final.v $(MIB_BUILD)/%/final.spef: \
+		$(MIB_BUILD)/%/6_3_eco.odb $(MIB_ROOT)/flow/finish.tcl $(mib_common)
+	$(call mib_openroad,$*,finish,6_4_finish,MIB_ROUTED=$<)
+
+# ----------------------------------------------------------------------
+# GDS (KLayout)
+# ----------------------------------------------------------------------
+# The macros of the platform have no layout, so their cells stay empty
+# in the GDS. At the top, the routed bank's own GDS fills each copy.
+mib_platform      := $(FLOW_HOME)/platforms/asap7
+mib_cell_lefs     := $(mib_platform)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(mib_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+mib_cell_gds      := $(foreach vt,L SL R,$(mib_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+mib_macro_lefs_mib_bank   := $(mib_platform)/lef/fakeram7_64x256.lef
+mib_macro_lefs_mib_engine := $(mib_platform)/lef/fakeregfile_64x64.lef $(MIB_BUILD)/mib_bank/views/mib_bank.lef
+mib_macro_gds_mib_engine  := $(MIB_BUILD)/mib_bank/final.gds
+
+# KLayout finds the LEFs relative to the DEF's folder.
+$(MIB_BUILD)/%/klayout.lyt: $(mib_platform)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(MIB_BUILD)/$* --lef-files $(mib_cell_lefs) $(mib_macro_lefs_$*)
+
+.SECONDEXPANSION:
+$(MIB_BUILD)/%/final.gds: $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/klayout.lyt $$(mib_macro_gds_$$*)
+	cd $(MIB_BUILD)/$* && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=$* -rd in_def=final.def -rd in_files="$(mib_cell_gds) $(mib_macro_gds_$*)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=final.part.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_5_gds.log
+	mv $(MIB_BUILD)/$*/final.part.gds $@
+
+# ----------------------------------------------------------------------
 # Bank abstract for the top
 # ----------------------------------------------------------------------
 mib_views      := $(MIB_BUILD)/mib_bank/views
 mib_bank_views := $(mib_views)/mib_bank_ss.lib $(mib_views)/mib_bank_tt.lib $(mib_views)/mib_bank_ff.lib
 
-$(mib_views)/mib_bank_ss.lib: $(MIB_BUILD)/mib_bank/4_place.odb $(MIB_ROOT)/flow/abstract.tcl
-	$(call mib_openroad,mib_bank,abstract,5_abstract_ss,MIB_CORNER=SS)
+# One session for each corner, from the routed bank.
+$(mib_views)/mib_bank_ss.lib: $(MIB_BUILD)/mib_bank/final.odb $(MIB_ROOT)/flow/abstract.tcl
+	$(call mib_openroad,mib_bank,abstract,7_abstract_ss,MIB_CORNER=SS)
 
-$(mib_views)/mib_bank_tt.lib: $(MIB_BUILD)/mib_bank/4_place.odb $(MIB_ROOT)/flow/abstract.tcl
-	$(call mib_openroad,mib_bank,abstract,5_abstract_tt,MIB_CORNER=TT)
+$(mib_views)/mib_bank_tt.lib: $(MIB_BUILD)/mib_bank/final.odb $(MIB_ROOT)/flow/abstract.tcl
+	$(call mib_openroad,mib_bank,abstract,7_abstract_tt,MIB_CORNER=TT)
 
-$(mib_views)/mib_bank_ff.lib: $(MIB_BUILD)/mib_bank/4_place.odb $(MIB_ROOT)/flow/abstract.tcl
-	$(call mib_openroad,mib_bank,abstract,5_abstract_ff,MIB_CORNER=FF)
+$(mib_views)/mib_bank_ff.lib: $(MIB_BUILD)/mib_bank/final.odb $(MIB_ROOT)/flow/abstract.tcl
+	$(call mib_openroad,mib_bank,abstract,7_abstract_ff,MIB_CORNER=FF)
 
 $(mib_views)/mib_bank.lef: $(mib_views)/mib_bank_ss.lib
 
@@ -92,6 +151,24 @@ $(MIB_BUILD)/mib_engine/2_floorplan.odb: $(mib_views)/mib_bank.lef $(mib_views)/
 # ----------------------------------------------------------------------
 mib_env = MIB_LEVEL=$(1) MIB_BUILD=$(MIB_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
+# Clock arrivals and routed timing, one corner per session.
+$(MIB_BUILD)/%/reports/clock_final_ss.rpt $(MIB_BUILD)/%/reports/clock_final_tt.rpt \
+		$(MIB_BUILD)/%/reports/clock_final_ff.rpt: $(MIB_BUILD)/%/final.odb $(MIB_ROOT)/flow/clock_report.tcl
+	for corner in SS TT FF; do \
+	  $(call mib_openroad,$*,clock_report,8_clock_$$corner,MIB_CORNER=$$corner MIB_TAG=final MIB_ODB=$<) || exit 1; \
+	done
+
+$(MIB_BUILD)/%/reports/final_func_ss.rpt: $(MIB_BUILD)/%/final.odb $(MIB_ROOT)/flow/final_report.tcl
+	for corner in SS TT FF; do for mode in func shift; do \
+	  $(call mib_openroad,$*,final_report,8_timing_$${mode}_$$corner,MIB_CORNER=$$corner MIB_MODE=$$mode MIB_ODB=$<) || exit 1; \
+	done; done
+
+# The routed picture is cut to 32 colours to keep it small.
+$(MIB_BUILD)/%/routed.png: $(MIB_BUILD)/%/final.odb $(MIB_ROOT)/flow/image.tcl
+	cd $(MIB_ROOT) && QT_QPA_PLATFORM=offscreen MIB_ODB=$< MIB_IMAGE=$(MIB_BUILD)/$*/routed_full.png \
+	openroad -gui -no_init -no_splash -exit flow/image.tcl
+	convert $(MIB_BUILD)/$*/routed_full.png -resize 420x -colors 32 PNG8:$@
+
 $(MIB_BUILD)/%/check_targets.log: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/check_targets.tcl
 	cd $(MIB_ROOT) && set -o pipefail && $(call mib_env,$*) \
 	openroad -no_init -no_splash -exit flow/check_targets.tcl 2>&1 | tee $@.part
@@ -101,10 +178,14 @@ $(MIB_BUILD)/%/placed.png: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/image.tcl
 	cd $(MIB_ROOT) && QT_QPA_PLATFORM=offscreen MIB_ODB=$< MIB_IMAGE=$@ \
 	openroad -gui -no_init -no_splash -exit flow/image.tcl
 
-.NOTINTERMEDIATE: $(MIB_BUILD)/%/synth.v $(MIB_BUILD)/%/2_floorplan.odb $(MIB_BUILD)/%/3_pdn.odb \
-	$(MIB_BUILD)/%/4_1_global.odb $(MIB_BUILD)/%/4_2_repair.odb $(MIB_BUILD)/%/4_place.odb
-.PRECIOUS: $(MIB_BUILD)/%/synth.v $(MIB_BUILD)/%/2_floorplan.odb $(MIB_BUILD)/%/3_pdn.odb \
-	$(MIB_BUILD)/%/4_1_global.odb $(MIB_BUILD)/%/4_2_repair.odb $(MIB_BUILD)/%/4_place.odb
+mib_stages := $(MIB_BUILD)/%/synth.v $(MIB_BUILD)/%/2_floorplan.odb $(MIB_BUILD)/%/3_pdn.odb \
+	$(MIB_BUILD)/%/4_1_global.odb $(MIB_BUILD)/%/4_2_repair.odb $(MIB_BUILD)/%/4_place.odb \
+	$(MIB_BUILD)/%/5_1_scan.odb $(MIB_BUILD)/%/5_2_cts.odb $(MIB_BUILD)/%/5_3_repair.odb \
+	$(MIB_BUILD)/%/6_1_grt.odb $(MIB_BUILD)/%/6_2_route.odb $(MIB_BUILD)/%/6_3_eco.odb \
+	$(MIB_BUILD)/%/final.odb $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/final.v $(MIB_BUILD)/%/final.spef \
+	$(MIB_BUILD)/%/final.gds $(MIB_BUILD)/%/klayout.lyt
+.NOTINTERMEDIATE: $(mib_stages)
+.PRECIOUS: $(mib_stages)
 
 # ----------------------------------------------------------------------
 # Targets
@@ -114,6 +195,15 @@ bank-synth:    $(MIB_BUILD)/mib_bank/synth.v
 bank-global:   $(MIB_BUILD)/mib_bank/4_1_global.odb
 bank-place:    $(MIB_BUILD)/mib_bank/4_place.odb
 bank-abstract: $(mib_views)/mib_bank.lef $(mib_bank_views)
+
+.PHONY: bank-scan bank-cts bank-route bank-final bank-gds bank-reports bank-routed-image
+bank-scan:   $(MIB_BUILD)/mib_bank/5_1_scan.odb
+bank-cts:    $(MIB_BUILD)/mib_bank/5_3_repair.odb
+bank-route:  $(MIB_BUILD)/mib_bank/6_2_route.odb
+bank-final:  $(MIB_BUILD)/mib_bank/final.odb
+bank-gds:    $(MIB_BUILD)/mib_bank/final.gds
+bank-reports: $(MIB_BUILD)/mib_bank/reports/clock_final_ss.rpt $(MIB_BUILD)/mib_bank/reports/final_func_ss.rpt
+bank-routed-image: $(MIB_BUILD)/mib_bank/routed.png
 
 .PHONY: bank-check bank-image
 bank-check: $(MIB_BUILD)/mib_bank/check_targets.log

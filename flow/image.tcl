@@ -1,9 +1,10 @@
 # ======================================================================
-# image.tcl                     Layout picture of a placed level
+# image.tcl                     Layout picture of a level
 # ======================================================================
 read_db $::env(MIB_ODB)
 
 gui::set_display_controls "*" visible true
+gui::set_display_controls "Heat Maps/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -9,7 +9,51 @@ set spine_height   32.0
 set channel_width  12.0
 set macro_halo     2.0
 set place_density  0.6
+# Buffers that repair puts on the wires of the south pins fall in the
+# south channel, which has no rows, and move up to 130 um into the spine.
+set dpl_displacement {30 140}
 set setup_margin   50
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set supply_layer   M9
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+set cts_cluster_size      24
+set cts_cluster_diameter  20
+set cts_setup_margin      20
+set hold_margin           15
+# The top ran out of hold buffers at the default of 20% of its cells
+# (RSZ-0060), with 7,229 inserted and 35 ps still missing.
+set hold_buffer_percent   40
+set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set sram_gate_cell        ICGx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Clock structure
+# ----------------------------------------------------------------------
+set gated_macros          {fakeregfile_64x64 {wclk rclk}}
+set balanced_blocks       {mib_bank}
+set block_view            $::env(MIB_BUILD)/mib_bank/views/mib_bank_ss.lib
+set root_buffer_cell      BUFx12f_ASAP7_75t_L
+set delay_buffer_cell     BUFx4_ASAP7_75t_L
+set balance_step          25.0
+set balance_limit         12
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+set route_adjustment      0.25
+set grt_setup_margin      10
+set eco_hold_target       5
+set eco_hold_margin       8
+set eco_route_rounds      4
+
+# Filler and decap of every Vt in use, so that each implant row is filled.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

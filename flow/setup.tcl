@@ -11,21 +11,43 @@ source flow/settings_$level.tcl
 # ----------------------------------------------------------------------
 # Liberty, SS 0.63 V 100 C unless MIB_CORNER names another
 # ----------------------------------------------------------------------
-# Standard cells come first, so that the session's units are ps and fF.
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT RVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
+# MIB_CORNERS loads several corners for the repair after the tree, where
+# setup is held at SS while hold is mended at FF. Views and reports
+# keep to one corner per session.
+set corners [expr {[info exists ::env(MIB_CORNERS)] ? $::env(MIB_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}[lmap name $corners {string tolower $name}]
 }
 
-if {$level eq "mib_bank"} {
-  set macro_libs [list $platform/lib/NLDM/fakeram7_64x256.lib]
-} else {
-  set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $::env(MIB_BUILD)/mib_bank/views/mib_bank_[string tolower $corner].lib]
+proc corner_libraries {level platform build corner} {
+  # The dated files are those that sign-off reads. A newer SIMPLE file
+  # exists for RVT at FF alone and is left out.
+  set libs {}
+  foreach vt {LVT SLVT RVT} {
+    foreach {family date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                           SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date
+    }
+  }
+  if {$level eq "mib_bank"} {
+    lappend libs $platform/lib/NLDM/fakeram7_64x256.lib
+  } else {
+    lappend libs $platform/lib/NLDM/fakeregfile_64x64.lib \
+      [file dirname $build]/mib_bank/views/mib_bank_[string tolower $corner].lib
+  }
+  return $libs
 }
-foreach lib $macro_libs {
-  read_liberty $lib
+
+# Standard cells come first, so that the session's units are ps and fF.
+source $platform/liberty_suppressions.tcl
+foreach name $corners {
+  foreach lib [corner_libraries $level $platform $build $name] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner [string tolower $name] $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # ----------------------------------------------------------------------

@@ -9,14 +9,16 @@ Implementation runs
 1 Conditions
 ============
 
-Every timing figure below is at SS (0.63 V, 100 C) with 5% OCV on cells
-and nets, 10% on the SRAM arcs, 30 ps of setup and 10 ps of hold
-uncertainty, ideal clocks and placement parasitics, in the functional
-mode. The top is timed with the bank's views written from its placed
-database, so its figures are estimates that rest on an abstract and on
-typical-only SRAM models. Area is the area of standard cells and taps.
-No run has been routed yet, so the overflow column gives the trial global
-routes and DRC was not run.
+Every timing figure below is at SS (0.63 V, 100 C) for setup and FF for
+hold, with 5% OCV on cells and nets, 10% on the SRAM arcs, 30 ps of setup
+and 10 ps of hold uncertainty, in the functional mode. Placed rows use
+ideal clocks and placement parasitics. Rows after the clock tree use
+propagated clocks, and routed rows give the figures of the whole
+sign-off run, which extracts the layout itself. The top is timed with
+the bank's views, so its figures are estimates that rest on an abstract
+and on typical-only SRAM models. Area is the area of standard cells and
+taps. DRC is the count of sign-off's deck, or of the router where the
+deck was not run.
 
 2 Run table
 ===========
@@ -40,24 +42,45 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 11   mib_engine  detailed placement    +49.4     0      +9.4    1         -     4,921    Engine placed with the bank abstracts
 12   mib_engine  detailed placement    +49.4     0      +9.4    -         -     4,921    Bank timing view before the clock tree
 13   mib_engine  detailed placement    +53.3     0      +9.5    -         -     4,918    Engine placed with the bank abstracts
+14   mib_bank    clock tree repair     +16.2     0      +14.7   -         -     -        Counter bank clock tree and hold repair
+15   mib_bank    clock tree repair     +39.6     0      +9.3    -         -     -        Counter bank clock tree and hold repair
+16   mib_bank    detailed route,       -         -      -       0         -     -        Bank routing, SRAM pins off the tracks
+                 failed
+17   mib_bank    detailed route        +46.6     0      +2.8    0         2     -        Bank routing, SRAM pins off the tracks
+18   mib_bank    routed, signed off    +14.9     0      +11.2   0         0     3,745    Counter bank routed and signed off
+19   mib_engine  detailed placement,   -         -      -       -         -     -        Engine placed with blocked channels
+                 failed
+20   mib_engine  detailed placement,   -         -      -       -         -     -        Engine placed with blocked channels
+                 failed
+21   mib_engine  detailed placement    +17.4     0      -       -         -     5,087    Engine placed with blocked channels
+22   mib_engine  clock tree repair,    +21.2     0      -34.5   -         -     -        Engine placed with blocked channels
+                 failed
+23   mib_engine  clock tree repair     -55.9     -281   +12.8   -         -     6,036    Engine placed with blocked channels
+24   mib_engine  global route,         -         -      -       not       -     -        Engine placed with blocked channels
+                 stopped                                   settled
 ===  ==========  ====================  ========  =====  ======  ========  ====  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
 paths into and out of the banks and none of the top's worst paths. Run
-13 moved the status pins off the M6 straps of the banks. The
+13 moved the status pins off the M6 straps of the banks. Runs 14 and 15
+differ in the hold repair (section 2 of their record), and run 17 gives
+the flow's own extraction. The
 checks of the flow were each seen to fail once on a bad input, as the
-record "Stage gates and target check on bad input" shows.
+records "Stage gates and target check on bad input" and "Counter bank
+routed and signed off" show.
 
 3 Current state
 ===============
 
-The placed levels are listed below.
+The latest database of each level is listed below. The bank's figures
+are those of its whole sign-off run, and the top's are the flow's own
+after the clock tree, with the bank's routed views.
 
-===========  ========  ======  ===========  =====  ===========================
-Level        WNS (ps)  TNS     Cells        SLVT   Utilization
-===========  ========  ======  ===========  =====  ===========================
-mib_bank     +140.4    0       23,805       0      53.0% of the partition
-mib_engine   +53.3     0       31,954       118    42.7% outside the macros
-===========  ========  ======  ===========  =====  ===========================
+===========  ===================  ========  ======  ======  =======  =====  ================================
+Level        Stage                WNS (ps)  TNS     Hold    Cells    SLVT   Utilization
+===========  ===================  ========  ======  ======  =======  =====  ================================
+mib_bank     routed, GDS, views   +14.9     0       +11.2   27,276   13     55.2% of the partition
+mib_engine   clock tree repair    -55.9     -281    +12.8   41,661   868    89% of the spine's rows
+===========  ===================  ========  ======  ======  =======  =====  ================================
 
 The pictures of both levels are in images/.

@@ -1,0 +1,113 @@
+# ======================================================================
+# eco_timing.tcl                Timing ECO on the routed database
+# ======================================================================
+source flow/checks.tcl
+read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/6_2_route.odb
+source flow/setup.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $root/constraints/$level.func.sdc
+set_dont_use $dont_use
+
+set block   [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------
+# Extracted timing at SS and FF
+# ----------------------------------------------------------------------
+# The routing stage extracts after writing its database, because
+# extraction drops the router's patches. One rule set serves both
+# corners.
+foreach name $corners {
+  read_spef -corner [string tolower $name] $build/6_2_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "MIB-ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target} {
+  puts "MIB-ECO nothing to mend"
+  write_db $build/6_3_eco.odb
+  exit 0
+}
+
+# ----------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------
+# Every cell in place now is locked, so that only new and resized cells
+# move in the legalisation that follows.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+detailed_placement -max_displacement $dpl_displacement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+filler_placement $fill_cells
+
+# Wires of every net on a new, moved or resized cell are removed, so
+# that the router connects them afresh.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "MIB-ECO $changed cells changed, [dict size $touched] nets rerouted"
+
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+# The router can stop on a pin without an access point on a net that
+# the ECO did not touch. The wires of such nets are removed as well and
+# the route is run again.
+for {set round 1} {1} {incr round} {
+  set log $build/logs/6_3_eco_route_$round.log
+  if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1]}]} break
+  set handle [open $log]
+  set stuck [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $stuck] || $round == $eco_route_rounds} { fail_stage "ECO route stopped in round $round" }
+  foreach {line pin} $stuck {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { fail_stage "no instance for $pin" }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "MIB-ECO round $round: rerouting [$net getName] for $pin"
+  }
+}
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build/6_3_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [format "MIB-ECO after: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
