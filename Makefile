@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 
 include flow/flow.mk
+include scripts/targets/targets.mk
 
 # ----------------------------------------------------------------------
 # Model and test cases
@@ -53,6 +54,20 @@ early-engine: $(MIB_BUILD)/mib_engine/synth.v
 	$(SIGNOFF) run signoff/mib_engine.toml -j $(JOBS) --early $< --out build/signoff/mib_engine.early
 
 early: early-bank early-engine
+
+# ----------------------------------------------------------------------
+# Sign-off of both levels, from a clean checkout
+# ----------------------------------------------------------------------
+# The bank is signed off first, since the top reads its GDS and views.
+.PHONY: signoff signoff-bank signoff-engine
+signoff-bank: bank-gds bank-abstract
+	$(SIGNOFF) run signoff/mib_bank.toml -j $(JOBS)
+
+signoff-engine: signoff-bank $(MIB_BUILD)/mib_engine/final.gds
+	$(SIGNOFF) run signoff/mib_engine.toml -j $(JOBS)
+
+signoff: signoff-bank signoff-engine
+	$(MAKE) --no-print-directory -k targets
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -2,9 +2,9 @@
 .. targets_first.rst            First run of the project's target checks
 .. ======================================================================
 
-=======================================
+========================================
 First run of the project's target checks
-=======================================
+========================================
 
 1 Checks
 ========
@@ -47,9 +47,9 @@ SLVT share                  mib_bank    0.05% (13 of 27,276 cells)             a
 SLVT share                  mib_engine  no final netlist                       at most 25%     FAIL
 Partition utilization       mib_bank    55.04% of 18,200 um2                   53% +- 1 point  FAIL
 Plain channels              mib_engine  11.96 um, placed database              at most 12 um   PASS
-Idle power                  mib_bank    see section 4                          at most 15%     open
+Idle power                  mib_bank    no activity, simulator fault           at most 15%     FAIL
 Idle power                  mib_engine  no final netlist                       at most 15%     FAIL
-Read latency                both        6 core cycles from every bank (RTL)    at most 7       see 4
+Read latency                mib_bank    6 core cycles, every bank, RTL only    at most 7       FAIL
 Flat timing                 both        no final netlist of the top            no negative     FAIL
 Scan shift                  mib_bank    4 chains of 782 flops, upright         reported        PASS
 Scan shift                  mib_engine  no final netlist                       reported        FAIL
@@ -98,11 +98,27 @@ simulated. The netlist must reproduce the RTL's windows, throughput and
 stall count. OpenSTA has no time window on read_vcd, which is why each
 window gets its own dump.
 
-The same wrapper counts, at the bank ports, the core cycles from each
+The netlist build did not complete. Verilator 5.046 stops on the bench
+with tracing on, first in the RTL build and then, with localization
+turned off, on the netlist build, where it faults without a location:
+
+.. code-block:: text
+
+   %Error: Internal Error: tb/mib_engine_tb.sv:1611:7: ../V3Localize.cpp:210: AstVarRef not under function
+   %Error: Verilator internal fault, sorry. Suggest trying --debug --gdbbt
+
+The same netlist build without tracing passes Verilator's front end, so
+the fault lies in its trace code. The bench also compiles to one C++
+function of 118 MB, which took over ten minutes at -Os and two minutes
+at -O0. The idle power target is therefore unmeasured, and
+targets-power-bank fails on the build. SAIF output from Verilator, or a
+toggle count kept by the wrapper itself, are the next steps.
+
+The wrapper also counts, at the bank ports, the core cycles from each
 request to its response. One cycle is added for the top's request
 register, which loads one cycle before the bank samples req_valid. On
 the RTL every bank returned every read in exactly 6 core cycles (336
-reads each).
+reads each). The netlist figure waits on the same build.
 
 5 Checks seen to fail
 =====================
@@ -117,8 +133,19 @@ SLVT share             bank netlist with every LVT cell renamed to SLVT       FA
 Partition utilization  the routed bank itself                                 FAIL, 55.04%
 Plain channels         placed top with u_bank1 moved 10 um east               FAIL, 21.96 um
 Flat timing            top's synthesized netlist without parasitics           FAIL on every hop (see below)
-Scan shift             bank netlist with the SI of one chain 0 flop moved     see below
+Scan shift             bank netlist with the SI of one chain 0 flop moved     FAIL, 781 flops, inverted
+Read latency           the RTL figures held to a limit of 5 cycles            FAIL, 6 cycles
 =====================  =====================================================  ========================================
+
+The scan shift bench flushes a random stream through every chain at a
+10 ns shift clock and finds the delay and polarity at which each chain
+returns it. The planted fault moved the SI pin of the 101st flop of
+chain 0 onto the net ahead of the 100th, which the bench found:
+
+.. code-block:: text
+
+   FAIL  chain 0: 781 flops, inverted, 782 reported (1 matching delays)
+   PASS  chain 1: 782 flops, upright, as reported
 
 The flat timing script was run once on the top's synthesized netlist,
 with the bank's netlist and parasitics, to prove the script before the
@@ -137,7 +164,9 @@ into the return register.
 
 The top has no routed database, netlist or parasitics yet, so its SLVT
 share, idle power, scan shift and the flat timing across both levels
-were not measured. The kit's extraction rules hold one RC corner, so the
+were not measured. The bank's idle power and the netlist's read latency
+were not measured either (section 4), and the idle power check has not
+yet been seen to fail on a bad input. The kit's extraction rules hold one RC corner, so the
 flat timing reads the same parasitics at SS, TT and FF. The SRAM views
 are typical only, so power and timing figures that include SRAMs are
 estimates.

@@ -1,0 +1,86 @@
+# ======================================================================
+# flat_timing.tcl               Flat timing of the top and four banks
+# ======================================================================
+# Usage: sta -exit scripts/targets/flat_timing.tcl, with MIB_MODE (func or
+# shift) and MIB_CORNER (SS, TT or FF) set. MIB_TOP_NETLIST and
+# MIB_TOP_SPEF may name other files of the top.
+source scripts/targets/libraries.tcl
+set mode   $::env(MIB_MODE)
+set corner $::env(MIB_CORNER)
+set name   "flat_timing $mode [string tolower $corner]"
+set failed 0
+
+set top_netlist [expr {[info exists ::env(MIB_TOP_NETLIST)] ? $::env(MIB_TOP_NETLIST) : "$build/mib_engine/final.v"}]
+set top_spef    [expr {[info exists ::env(MIB_TOP_SPEF)] ? $::env(MIB_TOP_SPEF) : "$build/mib_engine/final.spef"}]
+if {![file exists $top_netlist]} { stop $name "missing $top_netlist, the top is not routed yet" }
+need $name $top_spef $build/mib_bank/final.v $build/mib_bank/final.spef constraints/mib_engine.$mode.sdc
+
+# ----------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------
+# The bank is linked from its own netlist, never from its timing view,
+# so that paths run through the partition's registers.
+read_corner $corner $name
+read_verilog $build/mib_bank/final.v
+read_verilog $top_netlist
+if {[catch {link_design mib_engine} message]} { stop $name "link failed: $message" }
+foreach index {0 1 2 3} {
+  if {![llength [get_cells -quiet u_bank$index]]} { stop $name "u_bank$index is missing in $top_netlist" }
+}
+
+# The kit's extraction rules hold one RC corner, so every corner reads
+# the same parasitics. SS takes them as its maximum and FF as its
+# minimum, since a session holds one corner.
+read_spef $top_spef
+foreach index {0 1 2 3} {
+  read_spef -path u_bank$index $build/mib_bank/final.spef
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+set ::clock_tree_built 1
+source constraints/mib_engine.$mode.sdc
+report_parasitic_annotation
+
+# ----------------------------------------------------------------------
+# Whole design
+# ----------------------------------------------------------------------
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+puts [format "NOTE  %-34s setup TNS %.1f ps, hold TNS %.1f ps" $name [total_negative_slack -max] [total_negative_slack -min]]
+verdict [expr {$setup >= 0.0}] "$name setup" [format "WNS %.1f ps" $setup] "at least 0"
+verdict [expr {$hold >= 0.0}] "$name hold" [format "WNS %.1f ps" $hold] "at least 0"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+# ----------------------------------------------------------------------
+# Crossbar hop
+# ----------------------------------------------------------------------
+# Delta vectors and requests go from the top's output registers into
+# each bank, credits and responses come back. The worst path of each
+# direction is printed with its ends.
+proc hop {label pins} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} { stop "$::name $label" "no timed path through [llength $pins] pins" }
+    set worst ""
+    foreach path $paths {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    set slack [get_property $worst slack]
+    set from [get_full_name [get_property $worst startpoint]]
+    set to   [get_full_name [get_property $worst endpoint]]
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    verdict [expr {$slack >= 0.0}] "$::name $label $check" [format "%.1f ps, %s to %s" $slack $from $to] "at least 0"
+    report_checks -through $pins -path_delay $delay -format full_clock_expanded -digits 1
+  }
+}
+
+foreach index {0 1 2 3} {
+  hop "u_bank$index in" [get_pins [lmap port {delta_valid delta_row* delta_data* req_valid req_clear req_row* req_slot*} {
+    string cat u_bank$index/$port
+  }]]
+  hop "u_bank$index out" [get_pins [list u_bank$index/delta_credit u_bank$index/rsp_valid u_bank$index/rsp_data*]]
+}
+exit $failed

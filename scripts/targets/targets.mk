@@ -1,0 +1,82 @@
+# ======================================================================
+# targets.mk                    Project checks of the remaining targets
+# ======================================================================
+SHELL         := /bin/bash
+TARGETS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TARGETS_BUILD := $(TARGETS_ROOT)/build
+TARGETS_OUT   := $(TARGETS_BUILD)/targets
+TARGETS_ENV   := cd $(TARGETS_ROOT) && TMPDIR=/tmp MIB_BUILD=build PLATFORM_DIR=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+TARGETS_STA   := sta -no_init -no_splash -threads 4 -exit
+TARGETS_OR    := openroad -no_init -no_splash -threads 4 -exit
+
+# Each check writes its log, and make stops on the first miss unless -k
+# is given. A check that cannot run fails as well.
+targets_log = 2>&1 | tee $(TARGETS_OUT)/$(1).log
+
+.PHONY: targets targets-bank targets-engine
+targets: targets-bank targets-engine
+
+targets-bank: targets-slvt-bank targets-utilization targets-power-bank targets-scan-bank
+
+targets-engine: targets-slvt-engine targets-channels targets-power-engine targets-scan-engine targets-flat
+
+$(TARGETS_OUT):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------
+# SLVT share, partition utilization, channels
+# ----------------------------------------------------------------------
+.PHONY: targets-slvt-bank targets-slvt-engine targets-utilization targets-channels
+targets-slvt-bank: | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_bank $(TARGETS_STA) scripts/targets/slvt_share.tcl $(call targets_log,slvt_mib_bank)
+
+targets-slvt-engine: | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_engine $(TARGETS_STA) scripts/targets/slvt_share.tcl $(call targets_log,slvt_mib_engine)
+
+targets-utilization: | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) $(TARGETS_OR) scripts/targets/utilization.tcl $(call targets_log,utilization_mib_bank)
+
+targets-channels: | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) $(TARGETS_OR) scripts/targets/channels.tcl $(call targets_log,channels_mib_engine)
+
+# ----------------------------------------------------------------------
+# Idle power and read latency
+# ----------------------------------------------------------------------
+# The gate-level workload run also measures the read latency at the
+# bank ports, which read_latency.txt keeps.
+$(TARGETS_OUT)/cells/cells.v: $(TARGETS_ROOT)/scripts/targets/cell_models.sh
+	$(TARGETS_ENV) scripts/targets/cell_models.sh build/targets/cells
+
+.PHONY: targets-power-bank targets-power-engine targets-latency
+targets-power-bank: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) scripts/targets/power_sim.sh mib_bank build/targets/power/mib_bank $(call targets_log,power_sim_mib_bank)
+	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_bank MIB_ACTIVITY=build/targets/power/mib_bank \
+	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call targets_log,idle_power_mib_bank)
+	set -o pipefail; $(TARGETS_ENV) scripts/targets/read_latency.sh build/targets/power/mib_bank/read_latency.txt $(call targets_log,read_latency)
+
+targets-power-engine: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) scripts/targets/power_sim.sh mib_engine build/targets/power/mib_engine $(call targets_log,power_sim_mib_engine)
+	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_engine MIB_ACTIVITY=build/targets/power/mib_engine \
+	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call targets_log,idle_power_mib_engine)
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+.PHONY: targets-scan-bank targets-scan-engine
+targets-scan-bank: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) scripts/targets/scan_shift.sh mib_bank build/targets/scan/mib_bank $(call targets_log,scan_mib_bank)
+
+targets-scan-engine: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
+	set -o pipefail; $(TARGETS_ENV) scripts/targets/scan_shift.sh mib_engine build/targets/scan/mib_engine $(call targets_log,scan_mib_engine)
+
+# ----------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------
+# One session for each mode and corner. Every session runs, and the
+# target fails when any of them does.
+.PHONY: targets-flat
+targets-flat: | $(TARGETS_OUT)
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  ( set -o pipefail; $(TARGETS_ENV) MIB_MODE=$$mode MIB_CORNER=$$corner $(TARGETS_STA) scripts/targets/flat_timing.tcl \
+	    2>&1 | tee $(TARGETS_OUT)/flat_$${mode}_$$corner.log ) || status=1; \
+	done; done; exit $$status

@@ -10,39 +10,55 @@ clock reads and clears the counters.
 
 <img src="runs/images/mib_engine_placed.png" width="280" alt="mib_engine placed: four banks around the spine">
 
-The design is not signed off. The trial netlist of both levels is placed
-at 1.0 GHz at the SS corner. Clock trees, routing, GDS and the whole
-sign-off run come next.
+The design is not signed off. The partition `mib_bank` is routed to GDS
+and passes the whole sign-off run (`SIGNOFF PASS`). The top `mib_engine`
+is placed and has its clock tree, but is not routed, so it has no GDS and
+no whole sign-off run yet.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made
-it (runs/README.rst) and the commit it was made from.
+it (the table in runs/README.rst, or a sign-off run) and the commit whose
+files made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, mib_bank placed | 1.0 ns, within 50 ps | WNS +140.4 ps, TNS 0 | run 6, 2de802d |
-| Core clock at SS, mib_engine placed | 1.0 ns, within 50 ps | WNS +53.3 ps, TNS 0 | run 13, 2de802d |
-| Cells, mib_bank | about 24,000 (limit 48,000) | 23,805 placed, SLOTS = 16 | run 6, 2de802d |
-| Cells, mib_engine | about 17,000 (limit 34,000) | 31,954 placed | run 13, 2de802d |
-| Partition utilization | 53% | 53.0% placed | run 6, 2de802d |
-| Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, __BENCH__ |
-| Stall cycles under the workload | 0 | 0 | bench workload, __BENCH__ |
-| Register read latency | 7 core cycles | 6 by design (spec 4.4) | not yet measured |
-| SLVT share | 25% of cells | bank 0, engine 118 cells | runs 6 and 13, 2de802d |
-| Hold at FF, IR drop, idle power, flat timing | see the specification | not run yet | |
+| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/mib_bank.toml --record`, c534fba |
+| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +14.9 ps | run 18, c534fba |
+| Hold at FF, mib_bank routed | 10 ps uncertainty | +11.2 ps | run 18, c534fba |
+| Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 18, c534fba |
+| Setup at SS, mib_bank placed | 1.0 ns, within 50 ps | +140.4 ps | run 6, 2de802d |
+| Setup at SS, mib_engine placed | 1.0 ns, within 50 ps | +53.3 ps with cells in the channels, +17.4 ps without | runs 13 and 21, 2de802d and c534fba |
+| Setup and hold at SS and FF, mib_engine after the tree | 1.0 ns | setup -55.9 ps, hold +12.8 ps | run 23, c534fba |
+| Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, SLOTS = 16 | run 18, c534fba |
+| Cells, mib_engine | about 17,000 (limit 34,000) | 31,954 placed before the combiner change, 41,661 after the tree | runs 13 and 23 |
+| Partition utilization | 53% | 53.0% placed, 55.2% routed | runs 6 and 18 |
+| Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, c534fba |
+| Stall cycles under the workload | 0 | 0 | bench workload, c534fba |
+| Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `--only bench,mutants`, ef31370 |
+| Mutants caught, mib_bank | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | `--only bench,mutants`, ef31370 |
+| Register read latency | 7 core cycles | 6 by design (spec 4.4), 4 to 7 mgmt cycles checked by the bench | not yet measured in core cycles |
+| SLVT share | 25% of cells | mib_bank 13 cells | run 18, c534fba |
+| Idle power, flat timing, top IR drop | see the specification | not run yet | |
+
+SRAM-based figures rest on the kit's typical-only SRAM views and are
+estimates.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design-review documents, the
 reference model and its generated cases, the RTL of both levels, the
-testbench, and the constraints and flow through placement of both levels
-at full size.
+testbench with twelve runs and the four-state run, mutants at both
+levels, the constraints by mode, and the flow through placement of both
+levels and through routing, GDS and views of `mib_bank`.
 
-Open: scan stitching, clock trees, routing and GDS, the bank's routed
-views, the whole sign-off run in both modes, flat timing, coverage, and
-the project's own checks of the targets that the sign-off command does
-not measure. signoff/pending lists each failing sign-off item.
+Open: the top's routing (its global route did not converge with both
+channels kept free of cells, run 24), its GDS and whole sign-off run,
+flat timing across both levels, the project's own checks of the targets
+that the sign-off command does not measure (scripts/targets/ in
+progress), the bank outline for 53% at the final cell area, and RTL
+freeze. runs/mutants.rst lists the surviving mutants and why no run
+catches them. signoff/pending lists each open item with its figure.
 
 ## Tools
 
@@ -55,9 +71,10 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (about 20 minutes on 16 cores): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
+| `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
 | `make cases` | regenerates tests/cases/ from the reference model |
 
 ## Contents
