@@ -32,13 +32,14 @@ files made it.
 | Setup and hold at SS and FF, mib_engine after the tree | 1.0 ns | setup -55.9 ps, hold +12.8 ps | run 23, c534fba |
 | Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, SLOTS = 16 | run 18, c534fba |
 | Cells, mib_engine | about 17,000 (limit 34,000) | 31,954 placed before the combiner change, 41,661 after the tree | runs 13 and 23 |
-| Partition utilization | 53% | 53.0% placed, 55.2% routed | runs 6 and 18 |
+| Partition utilization | 53% | 53.0% placed, 55.04% routed (a miss) | run 6, and make targets-utilization on run 18 |
 | Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, c534fba |
 | Stall cycles under the workload | 0 | 0 | bench workload, c534fba |
 | Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `--only bench,mutants`, ef31370 |
 | Mutants caught, mib_bank | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | `--only bench,mutants`, ef31370 |
-| Register read latency | 7 core cycles | 6 by design (spec 4.4), 4 to 7 mgmt cycles checked by the bench | not yet measured in core cycles |
-| SLVT share | 25% of cells | mib_bank 13 cells | run 18, c534fba |
+| Register read latency | 7 core cycles | 6 from every bank, 336 reads each, RTL run | make targets-power-bank, f697adc |
+| SLVT share | 25% of cells | mib_bank 0.05% (13 of 27,276) | make targets-slvt-bank on run 18, f697adc |
+| Plain channels | 12 um | 11.96 um, placed top | make targets-channels on run 21, f697adc |
 | Idle power, flat timing, top IR drop | see the specification | not run yet | |
 
 SRAM-based figures rest on the kit's typical-only SRAM views and are
