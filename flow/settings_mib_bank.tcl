@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------
-set die_width      140.0
-set die_height     130.0
+set die_width      145.8
+set die_height     129.6
 set macro_halo     2.0
 set place_density  0.6
 set dpl_displacement {30 30}
@@ -26,6 +26,7 @@ set supply_layer   M5
 set cts_cluster_size      24
 set cts_cluster_diameter  20
 set cts_setup_margin      20
+set clock_slew_limit      {}
 set hold_margin           15
 set hold_buffer_percent   20
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -35,6 +36,7 @@ set sram_gate_cell        ICGx2_ASAP7_75t_L
 # Routing and fill
 # ----------------------------------------------------------------------
 set route_adjustment      0.25
+set clock_rule_off        0
 set grt_setup_margin      10
 set eco_hold_target       5
 set eco_hold_margin       8
