@@ -5,9 +5,11 @@ set mib_clk_period  1000
 set mib_mgmt_period 4000
 set mib_scan_enable 0
 
-# Scan ports carry no data in this mode. They take the status budgets
-# so that the chain ends stay near their pins.
-set mib_scan_input  500
-set mib_scan_output 550
+# Scan ports carry no data in this mode. They keep the share of the
+# period that the shift mode gives them (2 of 10 ns), since the chains
+# of the banks reach them over the 130 um of the south channel, which
+# holds no repeater.
+set mib_scan_input  200
+set mib_scan_output 200
 
 source constraints/mib_engine.sdc

@@ -454,7 +454,18 @@ Every flip-flop is a scan flip-flop. The scan ports are ``scan_en``,
 at top chain 4k + j), chains 16 to 18 hold the top's ``clk`` registers and
 chain 19 its ``mgmt_clk`` registers. Chains never mix clock domains. In
 the RTL the scan outputs are tied low and the chains are stitched after
-placement.
+placement, in order of clock net and then of position, and no chain ends
+on the first stage of a synchronizer. The chain lengths of the routed
+layouts are listed below.
+
+=============  ==============  ==========  =============
+Level          Chains          Clock       Flops each
+=============  ==============  ==========  =============
+mib_bank       0 to 3          clk         782
+mib_engine     0 to 15         clk         782 (banks)
+mib_engine     16 to 18        clk         2,386
+mib_engine     19              mgmt_clk    77
+=============  ==============  ==========  =============
 
 Clock gating uses one integrated clock gate wrapper, with its test enable
 on ``scan_en``. Wide data registers and every SRAM clock pin are gated by
@@ -531,28 +542,38 @@ scan_out       4      out   scan chain outputs
 11.1 Outline
 ------------
 
-The die of ``mib_engine`` is a square of 292 x 292 um. The four banks fill
-the quadrants, and the spine of FIFOs, combiners and crossbar runs from
-west to east between the north and south pairs. Plain channels of 12 um
-separate the two banks of each pair. The outline adds up in both
-directions, since 140 + 12 + 140 = 292 um across and 130 + 32 + 130 =
-292 um up. The regions are listed below, with the lower-left corner of
-each in die coordinates.
+The die of ``mib_engine`` is a square of 303.6 x 303.6 um. The four banks
+fill the quadrants, and the spine of FIFOs, combiners and crossbar runs
+from west to east between the north and south pairs. Plain channels of
+12 um separate the two banks of each pair. The outline adds up in both
+directions, since 145.8 + 12 + 145.8 = 303.6 um across and 129.6 + 44.4 +
+129.6 = 303.6 um up. The regions are listed below, with the lower-left
+corner of each in die coordinates.
 
-===============  ==========  ==========  ===========  ===========
-Region           Size (um)   Corner      Orientation  Pin edge
-===============  ==========  ==========  ===========  ===========
-u_bank0 (NW)     140 x 130   0, 162      R0           south
-u_bank1 (NE)     140 x 130   152, 162    MY           south
-u_bank2 (SW)     140 x 130   0, 0        MX           north
-u_bank3 (SE)     140 x 130   152, 0      R180         north
-spine            292 x 32    0, 130
-north channel    12 x 130    140, 162
-south channel    12 x 130    140, 0
-===============  ==========  ==========  ===========  ===========
+===============  =============  ===========  ===========  ===========
+Region           Size (um)      Corner       Orientation  Pin edge
+===============  =============  ===========  ===========  ===========
+u_bank0 (NW)     145.8 x 129.6  0, 174       R0           south
+u_bank1 (NE)     145.8 x 129.6  157.8, 174   MY           south
+u_bank2 (SW)     145.8 x 129.6  0, 0         MX           north
+u_bank3 (SE)     145.8 x 129.6  157.8, 0     R180         north
+spine            303.6 x 44.4   0, 129.6
+north channel    12 x 129.6     145.8, 174
+south channel    12 x 129.6     145.8, 0
+===============  =============  ===========  ===========  ===========
 
 Every bank thus faces the spine with its pin edge. The regions cover the
-die exactly, since 4 x 18,200 + 9,344 + 2 x 1,560 = 85,264 um2.
+die exactly, since 4 x 18,896 + 13,480 + 2 x 1,555 = 92,173 um2. The east
+banks sit a few nm west of 157.8 um, so that their mirrored M5 pins fall
+on the top's M5 tracks, and the channels are a few nm under 12 um.
+
+The first floorplan had banks of 140 x 130 um and a spine of 32 um. The
+routed bank filled 55.0% of that outline, and the top's cells, at three
+times the first estimate, filled 89% of the spine's rows once the clock
+tree and hold buffers were in. The bank outline was then set to give 53%
+at the routed bank's area of 10,017 um2, and made 16.2 um wider than high,
+so that the square die has room for a spine of 44.4 um with 12 um
+channels (2 x (145.8 - 129.6) + 12 = 44.4).
 
 The RX intakes, their FIFOs and combiners are placed in the west half of
 the spine, and the TX units mirror them in the east half. The crossbar and
@@ -575,12 +596,10 @@ south    ``reg_*``, clocks, resets, scan    117   M5, M7
 
 Each side edge carries 8 x 49 + 8 = 400 pins, which are the valid bit and
 48 data bits of every port and its ready. They land at the mouth of the
-spine, which is 32 um high. At a spacing of two tracks the mouth holds
-333 pins on M4 (48 nm pitch), which is too few alone, and 250 on M6
-(64 nm pitch). Together the two layers offer 583 sites, and the 400 pins
-take 69% of them. Pins that do not fit beside the spine's supply straps
-are spread on M6 along the side edges of the adjoining banks, which offer
-about 1,000 sites each over 130 um.
+spine, which is 44.4 um high. At a spacing of two tracks the mouth holds
+462 pins on M4 (48 nm pitch) and 346 on M6 (64 nm pitch). Pins that do
+not fit beside the spine's supply straps are spread on M6 along the side
+edges of the adjoining banks.
 
 The south pins are the 72 of the register port, 4 clocks and resets, and
 41 scan pins. They land at the mouth of the south channel, whose 12 um
@@ -592,8 +611,8 @@ hold 125 sites on M5 and 93 on M7 at two-track spacing. The 117 pins take
 
 The 320 signal pins of ``mib_bank`` are on M5. They lie in the half of
 the pin edge nearer the die centre, so each of the four placements sees
-the same distance to the crossbar. That half is 70 um long and holds 729
-sites at two-track spacing, of which the pins take 44%. The ``clk`` pin
+the same distance to the crossbar. That half is 72.9 um long and holds
+759 sites at two-track spacing, of which the pins take 42%. The ``clk`` pin
 sits at the inner end of the pin edge.
 
 11.4 Bank interior
@@ -603,8 +622,8 @@ Inside ``mib_bank``, seen at R0, two SRAMs are stacked against the west
 edge at MY with their pins facing east, and two against the east edge at
 R0 with their pins facing west. All four are flush with the north edge.
 The macros take 2 x 46.8 = 93.6 um of the height and 2 x 33.25 = 66.5 um
-of the width. The column of 73.5 um between them holds each SRAM's slot
-datapaths beside its pins. The band of 36.4 um along the pin edge holds
+of the width. The column of 79.3 um between them holds each SRAM's slot
+datapaths beside its pins. The band of 36 um along the pin edge holds
 the input queue, the control and the response register.
 
 The area of the bank is divided as listed below. The SRAM figures rest on
@@ -613,23 +632,24 @@ the macros' abstract views and are estimates.
 =======================================  ==========  =========
 Item                                     Area (um2)  Share
 =======================================  ==========  =========
-partition                                18,200      100%
-four SRAMs (estimate)                    6,224       34.2%
-all placed objects at 53% utilization    9,646       53.0%
-left for standard cells and taps         3,422       18.8%
+partition                                18,896      100%
+four SRAMs (estimate)                    6,224       32.9%
+all placed objects at 53% utilization    10,015      53.0%
+left for standard cells and taps         3,791       20.1%
 =======================================  ==========  =========
 
 At 53% utilization each of about 24,000 cells may take 0.14 um2. The
 average cell of this mix of flip-flops, adders and multiplexers is
-estimated at 0.10 to 0.12 um2, so 24,000 cells take 2,400 to 2,880 um2
-and leave 19% to 43% of headroom. Well taps take under 100 um2. The
-outline is set again from the first full pass to reach 53%.
+estimated at 0.10 to 0.12 um2. The routed bank of the first full pass
+held 27,276 cells in 3,745 um2 with 48 um2 of taps, and the outline above
+is sized from that area.
 
 The spine holds the four FIFO macros (936 um2, estimate) and the top's
-17,000 cells (1,700 to 2,040 um2 at the same estimate). Together they fill
-28% to 32% of the spine's 9,344 um2, which leaves room for the repeaters
-of the delta and response buses. The FIFO macros are 28 um high and fit
-the spine.
+cells. The placed top of the first full pass held 33,646 cells in 5,087
+um2, about 6,000 um2 once the clock tree and hold buffers are added. The
+spine's 13,480 um2 leave about 11,000 um2 of rows beside the FIFO macros,
+so the top fills them to about 55%. The FIFO macros are 28 um high and
+fit the spine.
 
 11.5 Layers and power grid
 --------------------------
@@ -657,10 +677,10 @@ the die is then farther than about 35 um from a bump of each rail.
 ---------------
 
 ``clk`` enters at the south edge at the mouth of the south channel and
-runs 146 um up the channel to a root at the die centre. Each bank's
-``clk`` pin sits at the inner end of its pin edge, 6 um across and 16 um
+runs 152 um up the channel to a root at the die centre. Each bank's
+``clk`` pin sits at the inner end of its pin edge, 7 um across and 22 um
 up or down from the root, so the four pins are equidistant at about
-22 um. The top's tree is balanced against the bank's insertion delay,
+23 um. The top's tree is balanced against the bank's insertion delay,
 which is taken from the bank's timing views. The mean clock arrival at the
 top's registers then lies close to that at the bank's registers, and the
 residual is charged to the 50 ps share of the hop budget (section 13.1).
@@ -770,6 +790,11 @@ The 470 ps of a status input reaches the first register and includes its
 setup. The 420 ps of a ready output covers clock to output and the wire
 to the pin. Both port registers therefore sit at the die edge with little
 logic beside them.
+
+In the functional mode the scan ports carry no data, but every port is
+timed in both modes. They keep the share of the period that the shift
+mode gives them, 200 ps of the 1.0 ns period, since the chains of the
+banks reach the south pins over 130 um of channel without a repeater.
 
 13.3 Throughput
 ---------------

@@ -64,6 +64,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps at TT, about 80 ps at SS, where the
+# tree is built. Where the settings ask for it, the flow alone sets a
+# tighter limit on clock paths.
+if {$clock_slew_limit ne ""} {
+  set_max_transition $clock_slew_limit -clock_path [all_clocks]
+}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

@@ -50,10 +50,16 @@ global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_cells
+# Each repair runs only where its check fails, since setup repair on the
+# routed top stopped on a net that it did not need to change (RSZ-0074).
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+}
+if {$hold_slack < $eco_hold_target} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
+}
 detailed_placement -max_displacement $dpl_displacement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -88,7 +88,9 @@ foreach {bottom top} [list 0.0 $spine_bottom $spine_top $die_height] {
 # Each FIFO turns its pins towards the centre, with its intake between
 # it and the status pins and its combiner between it and the crossbar.
 set fifo_width  8.36
-set fifo_y      [expr {$spine_bottom + $macro_halo}]
+# A FIFO's M4 pins lie on the M4 tracks only when its origin is on the
+# 48 nm pitch, so the row of FIFOs is raised to the next multiple.
+set fifo_y      [expr {round(ceil(($spine_bottom + $macro_halo) / 0.048 - 1e-6) * 48) / 1000.0}]
 set fifo_inner  26.0
 set fifo_outer  60.0
 set fifos [list \

@@ -31,6 +31,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Placement
 # ----------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+if {[llength [info commands place_south_buffers]]} { place_south_buffers }
 
 # Buffers added by the resizer join the supplies here.
 global_connect

@@ -15,6 +15,16 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
+# The top's clock root nets carry the tree's double-spacing rule, and
+# the incremental route of the repair below then drove an edge's usage
+# below zero (GRT-0229, usage 65535). Such nets go back to the default
+# rule where the settings ask for it.
+if {$clock_rule_off} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  }
+}
+
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose

@@ -22,8 +22,10 @@ define_pdn_grid -name engine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+# M8 and M9 carry no signals, so the mesh takes two thirds of both.
+# Straps of 1.6 um on a 25 um pitch dropped 2.4% from the bumps.
+add_pdn_stripe -grid engine -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid engine -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.6
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M7}
 add_pdn_connect -grid engine -layers {M7 M8}
@@ -37,7 +39,7 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M6 runs only over the banks, crossing their M5 straps. Over the spine
 # it would sit on the rails and block the stacks from M2 to M7.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells mib_bank
-add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid bank -layer M6 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid bank -layers {M5 M6}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 

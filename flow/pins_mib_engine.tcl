@@ -1,10 +1,9 @@
 # ======================================================================
 # pins_mib_engine.tcl           Engine pins on the west, east and south
 # ======================================================================
-# Status pins enter on M4 through the spine mouth and on M6 over the
-# neighbouring bank edges, since 400 pins on one side do not fit the
-# 32 um spine. The register port, clocks, resets and scan enter on M5 at
-# the mouth of the south channel and on M7 beside it.
+# Status pins enter on M4 and M6 through the spine mouth. The register
+# port, clocks, resets and scan enter on M5 at the mouth of the south
+# channel and on M7 beside it.
 
 # Track origin and pitch of each pin layer
 set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
@@ -21,10 +20,13 @@ proc edge_straps {edge} {
       foreach box [$swire getWires] {
         if {[$box isVia]} continue
         set layer [[$box getTechLayer] getName]
+        # The east banks end a few nm short of the die edge, and so do
+        # their straps.
+        set near [ord::microns_to_dbu 0.1]
         switch $edge {
-          west  { set touch [expr {[$box xMin] <= [$die xMin]}]; set lo [$box yMin]; set hi [$box yMax] }
-          east  { set touch [expr {[$box xMax] >= [$die xMax]}]; set lo [$box yMin]; set hi [$box yMax] }
-          south { set touch [expr {[$box yMin] <= [$die yMin]}]; set lo [$box xMin]; set hi [$box xMax] }
+          west  { set touch [expr {[$box xMin] <= [$die xMin] + $near}]; set lo [$box yMin]; set hi [$box yMax] }
+          east  { set touch [expr {[$box xMax] >= [$die xMax] - $near}]; set lo [$box yMin]; set hi [$box yMax] }
+          south { set touch [expr {[$box yMin] <= [$die yMin] + $near}]; set lo [$box xMin]; set hi [$box xMax] }
         }
         if {$touch} { dict lappend spans $layer [list [ord::dbu_to_microns $lo] [ord::dbu_to_microns $hi]] }
       }
@@ -37,7 +39,9 @@ proc edge_straps {edge} {
 proc pin_slots {edge layer lo hi step} {
   lassign [dict get $::tracks $layer] offset pitch
   set straps [dict get [dict merge [list $layer {}] [edge_straps $edge]] $layer]
-  set clearance [expr {[dict get $::widths $layer] / 2 + 0.05}]
+  # A pin beside a strap shares a global routing cell (0.57 um) with it,
+  # which has no free track of that layer, so pins keep a cell away.
+  set clearance [expr {[dict get $::widths $layer] / 2 + 0.6}]
   set first [expr {int(ceil(($lo - $offset) / $pitch))}]
   set slots {}
   for {set track $first} {$offset + $track * $pitch <= $hi} {incr track $step} {
@@ -91,8 +95,8 @@ foreach {direction edge} {rx west tx east} {
     lappend pins ${direction}_status_ready\[$port\]
   }
   set pins [lreverse $pins]
-  set slots [concat [pin_slots $edge M4 $mouth_low $mouth_high 4] \
-                    [pin_slots $edge M6 [expr {$centre - 34}] [expr {$centre + 34}] 4]]
+  set slots [concat [pin_slots $edge M4 $mouth_low $mouth_high 3] \
+                    [pin_slots $edge M6 $mouth_low $mouth_high 3]]
   place_edge $pins $edge $slots
 }
 
@@ -114,3 +118,32 @@ for {set chain 0} {$chain < 20} {incr chain} { lappend east_half scan_out\[$chai
 set slots [concat [pin_slots south M5 $channel_low $channel_high 3] \
                   [pin_slots south M7 [expr {$middle - 20}] [expr {$middle + 20}] 4]]
 place_edge [concat $west_half $east_half] south $slots
+
+# ----------------------------------------------------------------------
+# South port buffers
+# ----------------------------------------------------------------------
+# The south pins reach the spine over 130 um with no repeater, since the
+# channel has no rows. Left to the placer, a port buffer sat up to 55 um
+# further along the spine, and the port's wire broke the 320 ps slew
+# limit. Each buffer is moved to the first row of the spine straight
+# above its pin, and legalisation takes it from there.
+proc place_south_buffers {} {
+  set block [ord::get_db_block]
+  set row_y [ord::microns_to_dbu [expr {$::bank_height + $::macro_halo + 0.16}]]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box yMin] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set x [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "MIB-PINS $moved south port buffers above their pins"
+}

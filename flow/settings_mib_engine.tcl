@@ -1,11 +1,11 @@
 # ======================================================================
 # settings_mib_engine.tcl       Engine floorplan and layer settings
 # ======================================================================
-set die_width      292.0
-set die_height     292.0
-set bank_width     140.0
-set bank_height    130.0
-set spine_height   32.0
+set die_width      303.6
+set die_height     303.6
+set bank_width     145.8
+set bank_height    129.6
+set spine_height   44.4
 set channel_width  12.0
 set macro_halo     2.0
 set place_density  0.6
@@ -23,10 +23,13 @@ set supply_layer   M9
 set cts_cluster_size      24
 set cts_cluster_diameter  20
 set cts_setup_margin      20
-set hold_margin           15
-# The top ran out of hold buffers at the default of 20% of its cells
-# (RSZ-0060), with 7,229 inserted and 35 ps still missing.
-set hold_buffer_percent   40
+# The top's free branch had five leaves at 80 to 93 ps at TT.
+set clock_slew_limit      70
+# Most of the top's flops sit on a scan chain whose QN to SI hop has 0
+# to 15 ps of hold slack at FF. A margin of 15 ps gave 4,616 such shift
+# paths a buffer, so the top repairs to 5 ps and the ECO mends the rest.
+set hold_margin           5
+set hold_buffer_percent   20
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_gate_cell        ICGx2_ASAP7_75t_L
 
@@ -37,7 +40,9 @@ set gated_macros          {fakeregfile_64x64 {wclk rclk}}
 set balanced_blocks       {mib_bank}
 set block_view            $::env(MIB_BUILD)/mib_bank/views/mib_bank_ss.lib
 set root_buffer_cell      BUFx12f_ASAP7_75t_L
-set delay_buffer_cell     BUFx4_ASAP7_75t_L
+# A BUFx4 stage gave the four bank clock pins 105 ps of slew at SS, so
+# the delay stages are as strong as the root.
+set delay_buffer_cell     BUFx12f_ASAP7_75t_L
 set balance_step          25.0
 set balance_limit         12
 
@@ -45,6 +50,7 @@ set balance_limit         12
 # Routing and fill
 # ----------------------------------------------------------------------
 set route_adjustment      0.25
+set clock_rule_off        1
 set grt_setup_margin      10
 set eco_hold_target       5
 set eco_hold_margin       8

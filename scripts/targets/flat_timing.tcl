@@ -41,6 +41,11 @@ foreach index {0 1 2 3} {
 # ----------------------------------------------------------------------
 set ::clock_tree_built 1
 source constraints/mib_engine.$mode.sdc
+
+# The banks' row SRAMs have a typical view only, so their arcs carry the
+# same doubled margin as in the bank's own constraints.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 report_parasitic_annotation
 
 # ----------------------------------------------------------------------
