@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.func.sdc
+hold_margin_at_blocks
 set_dont_use $dont_use
 estimate_parasitics -placement
 

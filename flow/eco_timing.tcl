@@ -7,6 +7,7 @@ source flow/setup.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.func.sdc
+hold_margin_at_blocks
 set_dont_use $dont_use
 
 set block   [ord::get_db_block]

@@ -27,7 +27,9 @@ add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -o
 add_pdn_stripe -grid engine -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.6
 add_pdn_stripe -grid engine -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.6
 add_pdn_connect -grid engine -layers {M1 M2}
-add_pdn_connect -grid engine -layers {M2 M7}
+# The stack's default V6 arrays stand 34 nm apart, and the deck wants 45
+# (V6.S.1-2-3, 24,086 markers in run 29).
+add_pdn_connect -grid engine -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid engine -layers {M7 M8}
 
 # Default via arrays here break the deck's via spacing rules.

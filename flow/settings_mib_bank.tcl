@@ -29,6 +29,7 @@ set cts_setup_margin      20
 set clock_slew_limit      {}
 set hold_margin           15
 set hold_buffer_percent   20
+set block_hold_margin     0
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_gate_cell        ICGx2_ASAP7_75t_L
 

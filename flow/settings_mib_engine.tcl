@@ -30,6 +30,7 @@ set clock_slew_limit      70
 # paths a buffer, so the top repairs to 5 ps and the ECO mends the rest.
 set hold_margin           5
 set hold_buffer_percent   20
+set block_hold_margin     10
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_gate_cell        ICGx2_ASAP7_75t_L
 

@@ -63,3 +63,19 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 if {[ord::get_db_block] ne "NULL"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# ----------------------------------------------------------------------
+# Hold margin at hardened blocks
+# ----------------------------------------------------------------------
+# Flat timing reads a block's own clock tree, which its timing view
+# models only in part. Where the settings ask for it, checks at a block's
+# clock pin get more hold uncertainty than the SDC's 10 ps, so that the
+# repairs leave margin on the paths into the block.
+proc hold_margin_at_blocks {} {
+  if {$::block_hold_margin == 0} return
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::balanced_blocks} { lappend pins [$inst getName]/clk }
+  }
+  set_clock_uncertainty -hold [expr {10 + $::block_hold_margin}] [get_pins $pins]
+}
