@@ -3,7 +3,8 @@
 # read_latency.sh               Register read latency from every bank
 # ======================================================================
 # Usage: scripts/targets/read_latency.sh READ_LATENCY_FILE [LIMIT]
-# The file holds the figures that mib_power_tb.sv printed on the netlist.
+# The file holds the figures that mib_power_tb.sv printed in the whole
+# netlist run of the workload test.
 set -euo pipefail
 file=$1
 limit=${2:-7}
@@ -24,7 +25,7 @@ awk -v limit="$limit" '
       if (reads[bank] == 0 || stray[bank] != 0 || high[bank] > limit) status = 1
       if (high[bank] > worst) worst = high[bank]
     }
-    printf "%s  read_latency                       %d core cycles at most, from the request register, target at most %d\n", \
+    printf "%s  read_latency                       %d core cycles at most on the netlist, from the request register, target at most %d\n", \
       (status ? "FAIL" : "PASS"), worst, limit
     exit status
   }' "$file"

@@ -42,22 +42,38 @@ targets-channels: | $(TARGETS_OUT)
 # ----------------------------------------------------------------------
 # Idle power and read latency
 # ----------------------------------------------------------------------
-# The gate-level workload run also measures the read latency at the
-# bank ports, which read_latency.txt keeps.
-$(TARGETS_OUT)/cells/cells.v: $(TARGETS_ROOT)/scripts/targets/cell_models.sh
-	$(TARGETS_ENV) scripts/targets/cell_models.sh build/targets/cells
+# These checks honour MIB_BUILD, so that they can run on a copy of the
+# routed views. The gate-level workload run also measures the read
+# latency at the bank ports, which read_latency.txt keeps. Both checks
+# of the bank run after the simulation, and the target fails when either
+# of them does.
+POWER_OUT := $(or $(MIB_BUILD),build)/targets
+POWER_ENV := $(TARGETS_ENV) MIB_BUILD=$(or $(MIB_BUILD),build)
+power_log  = 2>&1 | tee $(POWER_OUT)/$(1).log
+
+$(POWER_OUT)/cells/cells.v: $(TARGETS_ROOT)/scripts/targets/cell_models.sh
+	$(POWER_ENV) scripts/targets/cell_models.sh $(POWER_OUT)/cells
+
+$(POWER_OUT)/power:
+	mkdir -p $@
 
 .PHONY: targets-power-bank targets-power-engine targets-latency
-targets-power-bank: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
-	set -o pipefail; $(TARGETS_ENV) scripts/targets/power_sim.sh mib_bank build/targets/power/mib_bank $(call targets_log,power_sim_mib_bank)
-	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_bank MIB_ACTIVITY=build/targets/power/mib_bank \
-	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call targets_log,idle_power_mib_bank)
-	set -o pipefail; $(TARGETS_ENV) scripts/targets/read_latency.sh build/targets/power/mib_bank/read_latency.txt $(call targets_log,read_latency)
+targets-power-bank: $(POWER_OUT)/cells/cells.v | $(POWER_OUT)/power
+	set -o pipefail; $(POWER_ENV) scripts/targets/power_sim.sh mib_bank $(POWER_OUT)/power/mib_bank $(call power_log,power_sim_mib_bank)
+	status=0; \
+	( set -o pipefail; $(POWER_ENV) MIB_LEVEL=mib_bank MIB_ACTIVITY=$(POWER_OUT)/power/mib_bank \
+	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call power_log,idle_power_mib_bank) ) || status=1; \
+	( set -o pipefail; $(POWER_ENV) scripts/targets/read_latency.sh $(POWER_OUT)/power/mib_bank/read_latency.txt \
+	  $(call power_log,read_latency) ) || status=1; \
+	exit $$status
 
-targets-power-engine: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
-	set -o pipefail; $(TARGETS_ENV) scripts/targets/power_sim.sh mib_engine build/targets/power/mib_engine $(call targets_log,power_sim_mib_engine)
-	set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=mib_engine MIB_ACTIVITY=build/targets/power/mib_engine \
-	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call targets_log,idle_power_mib_engine)
+targets-latency: | $(POWER_OUT)/power
+	set -o pipefail; $(POWER_ENV) scripts/targets/read_latency.sh $(POWER_OUT)/power/mib_bank/read_latency.txt $(call power_log,read_latency)
+
+targets-power-engine: $(POWER_OUT)/cells/cells.v | $(POWER_OUT)/power
+	set -o pipefail; $(POWER_ENV) scripts/targets/power_sim.sh mib_engine $(POWER_OUT)/power/mib_engine $(call power_log,power_sim_mib_engine)
+	set -o pipefail; $(POWER_ENV) MIB_LEVEL=mib_engine MIB_ACTIVITY=$(POWER_OUT)/power/mib_engine \
+	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call power_log,idle_power_mib_engine)
 
 # ----------------------------------------------------------------------
 # Scan shift
