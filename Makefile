@@ -35,7 +35,7 @@ xcheck:
 # ----------------------------------------------------------------------
 # Sign-off command, function and early constraint checks
 # ----------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-bank function-engine function
 function-bank:

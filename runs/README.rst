@@ -58,6 +58,18 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 23   mib_engine  clock tree repair     -55.9     -281   +12.8   -         -     6,036    Engine placed with blocked channels
 24   mib_engine  global route,         -         -      -       not       -     -        Engine placed with blocked channels
                  stopped                                   settled
+25   mib_bank    routed, signed off    +22.5     0      +2.3    0         0     3,794    Second floorplan from the first full pass
+                 but for mutants
+26   mib_engine  global route,         +49.8     0      -       8         -     5,087    Second floorplan from the first full pass
+                 stopped
+27   mib_engine  global route repair,  -53.3     -3003  -16.8   0         -     -        Second floorplan from the first full pass
+                 failed
+28   mib_engine  detailed route,       +9.8      0      +5.0    0         -     -        Second floorplan from the first full pass
+                 failed
+29   mib_engine  routed, GDS, whole    -31.9     -70    -5.1    0         24086 5,496    Second floorplan from the first full pass
+                 sign-off run
+30   mib_engine  detailed route,       +10.3     0      +2.4    0         -     -        Second floorplan from the first full pass
+                 out of memory
 ===  ==========  ====================  ========  =====  ======  ========  ====  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the

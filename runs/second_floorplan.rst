@@ -149,9 +149,72 @@ clocks                  79 clock pins over 60 ps at TT, worst 93 ps,      a 70 p
                         under five leaf buffers of the free branch        tree is built and repaired (SS)
 ir                      2.43% on VDD and 2.36% on VSS, at the point      M8 and M9 straps of 2 um on a 6.4 um
                         where each bank's 15 mW enter                     pitch, M6 straps over the banks 0.544 um
+drc                     24,086 markers of V6.S.1-2-3 (V6 cuts 34 nm       -cut_pitch 0.078 on the grid's M2 to
+                        apart, 45 required) in the M2 to M7 via stacks    M7 stacks
+                        of the grid, on 193 of 961 windows
 ======================  ================================================  =========================================
+
+The other checks passed: lock, placement, grid, size, structure,
+design, equiv, lvs, parasitics, corners, rtl, routing, exceptions,
+constrained, sdc, macros, power (73.3 mW), coverage (100% of lines and
+branches), bench, gatesim and mutants. ``levels`` failed because the
+bank's last whole run had failed on mutants, and ``record`` because
+runs/signoff.csv has no row of the top yet. The run took 55 minutes on
+four jobs, 37 of them in the deck.
 
 The delay stage in front of the four bank clock pins was a BUFx4, which
 gave them 105 ps of slew at SS. It is now a BUFx12f, and the balancing
 loop puts three of them in to bring the banks within 0.2 ps of the top's
 registers.
+
+6 Flat timing and own checks on run 29
+======================================
+
+Flat timing (``make targets-flat``) read the top's routed netlist and
+SPEF of run 29 with the bank's routed netlist and SPEF at each of the
+four instances, in every mode and corner, with the functional budgets of
+the scan ports already at 200 ps. Its results are listed below.
+
+===========  ===========  ===========  ==================================================
+Mode         Corner       WNS          Worst path
+===========  ===========  ===========  ==================================================
+func         SS, setup    -13.0 ps     a scan input of a bank (port budget)
+func         TT, hold     -1.4 ps      crossbar output 2 to ``u_bank2`` input queue
+func         FF, hold     -11.7 ps     crossbar output 2 to ``u_bank2`` input queue
+shift        SS, TT, FF   +0.8 ps      hold at FF, every setup over 800 ps
+===========  ===========  ===========  ==================================================
+
+The hop's hold miss comes from the bank's clock, not from the data. In
+flat timing the bank's first clock buffer took 92.6 ps at FF, behind the
+BUFx4 delay stage that drove all four bank clock pins with a slow edge,
+while the bank's view, written with a sharp clock edge, gave the top
++61 ps of hold on the same pin. The delay stages are now BUFx12f, and
+the top's repairs keep 10 ps more hold on paths into a bank (a hold
+uncertainty of 20 ps at the bank clock pins, in the flow only).
+
+.. code-block:: text
+
+   27.8   93.8 ^ clk_balance_1/Y (BUFx4_ASAP7_75t_L)
+   92.6  186.4 ^ u_bank2/clkbuf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+        -11.7   slack (VIOLATED)
+
+The project's own checks on run 29 are listed below.
+
+=====================  ==========================================  ======
+Check                  Figure                                      Result
+=====================  ==========================================  ======
+SLVT share             1.81% (666 of 36,719 cells)                 PASS
+Plain channels         11.976 um                                   PASS
+Scan shift, top        20 chains (16 of 782, 3 of 2,386, 1 of 77)  PASS
+Scan shift, bank       4 chains of 782 (run 25)                    PASS
+=====================  ==========================================  ======
+
+7 What was not checked
+======================
+
+Run 29 is the database before its ECO, since the ECO stopped, and it
+was routed with the flow as it stood before the fixes of section 5. Run
+30 repeated it with the scan budgets and the new ECO, reached +10.3 ps
+and +2.4 ps after the global route, and was stopped by the kernel when
+its detailed route took 36 GB beside other jobs. The idle power of the
+top was not measured.
