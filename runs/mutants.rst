@@ -46,7 +46,76 @@ mib_engine     29 of 30    18 of 20     bench and mutants, 577 s
 mib_bank       28 of 30    15 of 20     bench and mutants, 420 s
 =============  ==========  ===========  ==========================
 
-3 Survivors
+3 Poison sweep and bank saturation
+==================================
+
+Two runs were extended for the survivors of section 2.
+
+The run ``+test=ecc_double`` ends with a poison sweep. Its first 7 rounds
+put a double flip into half the slots of two rows in every bank, so that
+every slot number meets each of the 28 syndromes of weight 2. A batch of
+wide vectors updates the rows, and each poisoned slot is then read, read
+again with clear, and must return its data as read with ``reg_error``
+high both times. The next 11 rounds poison every slot of four rows in
+the same way with the 163 syndromes of weight 4 to 8, and read each slot
+once with clear. Even syndromes up to weight 6 come from a pair of flipped
+bits, the others from a data bit and the check bits that complete the
+syndrome. With the single flips of the wide run, every slot number now
+meets all 255 nonzero syndromes. The sweep reads about 3,500 counters and
+takes the run from 37,433 to 160,589 cycles (2.5 s on RTL).
+
+The run ``+test=lengths`` ends with four saturation windows. A vector of
+8192 bytes or more closes its batch alone, so every accepted vector is
+one update in each bank. The streams of a window offer such vectors back
+to back, and once their FIFOs are full the vectors taken in 1000 cycles
+give the rate of the banks. The windows are listed below with the bounds
+that the run applies.
+
+================================  ========  =======  ========  ==========
+Window                            Requests  Vectors  Bound     Mutant 110
+================================  ========  =======  ========  ==========
+streams 0 to 15                   0         500      498-502   500
+streams 0 to 15, bank 0 polled    31        471      466-502   468
+streams 0 to 3 (one intake)       0         200      none      200
+streams 0 to 11 (three intakes)   0         500      498-502   450
+================================  ========  =======  ========  ==========
+
+A bank completes one update every 2 cycles, and a register request takes
+one of its read cycles. The bounds allow two vectors for the edges of a
+window and one for a request that straddles it. The specification gives
+no rate for a combiner, so the three-intake window is held to three
+times the rate of one intake, up to the rate of the banks. The windows
+take the run from 43,925 to 65,873 cycles (1.3 s on RTL). All twelve runs
+now take 10.7 s on RTL.
+
+The sign-off's mutant check was run again on both levels (``signoff run
+--only lock,design,bench,mutants -j 3``). The results are listed below.
+
+=============  ==========  ===========  ==================================
+Level          All         Control      Run time
+=============  ==========  ===========  ==================================
+mib_engine     29 of 30    18 of 20     bench 186 s, mutants 625 s
+mib_bank       30 of 30    16 of 20     bench 281 s, mutants 394 s
+=============  ==========  ===========  ==================================
+
+Bank mutant 1 inverts check bit 4 of slot 11 in the sum register, which
+is only written back for a poisoned slot. The next read then finds the
+syndrome with bit 4 flipped, which is correctable for many double
+errors, and the sweep sees a corrected or a clean word where a poisoned
+one must stay.
+
+Bank mutant 21 sticks the carry of the first two syndrome bits in one of
+the weight terms of the decoder of slot 5. It changes the class of
+syndromes of weight 5 whose low four bits are 0x7 or 0xB (0x37, for
+example), which no double flip gives, and the heavy rounds of the sweep
+now reach them.
+
+Bank mutant 110 leaves the crossbar two credits for each bank. Two
+credits still carry a bank's full rate while every combiner has a delta
+vector waiting (500 vectors in the first window), but with three intakes
+the requests at a crossbar output have gaps, and the rate falls to 450.
+
+4 Survivors
 ===========
 
 The survivors of these runs are listed below with what each changes.
@@ -61,28 +130,51 @@ engine     25      crossbar output 2, round-robin pointer bit 0       Grants sta
 engine     95      crossbar output 1, ``credits != 0`` stuck at 1     A grant without a credit needs the same
                    in the step that looks at the last grant           combiner back at the same bank within
                                                                       5 cycles, which a batch of four sends
-                                                                      cannot do. Reasoned, not proved.
+                                                                      cannot do. Reasoned, not proved. None of
+                                                                      the saturation windows shows it either.
 engine     96      intake 2, reset value of its write pointer         Only the order of the first FIFO writes
                                                                       after reset changes, which the interface
                                                                       leaves free.
-bank       1       slot 11, raw check bit 4 of the sum register       Only a poisoned slot 11 written back by
-                   inverted                                           an update shows it. The poison runs use
-                                                                      slot 0 only.
-bank       21      slot 5, a bit of the syndrome's half weight        Only double errors with some syndromes
-                   stuck at 0                                         show it. The poison runs use slot 0 only.
 bank       93      frame phase inverted at the read select            Reads move to the other phase of the
                                                                       frame. The response latency is padded,
                                                                       so no port shows it.
 bank       95      ``stage4_valid`` reset value inverted              Writes a zero row during reset, which
                                                                       the sweep overwrites.
-bank       96      ``head_pointer[0]`` inverted                       Not yet explained.
+bank       96      ``head_pointer[0]`` inverted at the register       The inverted bit is fed back, so it
+                   output                                             toggles in every cycle without an update
+                                                                      read, in step with the frame phase, and
+                                                                      both are reset together. The pointer is
+                                                                      right in every read cycle and wrong only
+                                                                      in the cycle between, where it reaches
+                                                                      nothing but the row address of an SRAM
+                                                                      that is not enabled. No port shows it.
 bank       105     sweep write enabled during reset                   Writes zeros to row 0 during reset,
                                                                       which the sweep overwrites.
-bank       110     startup credits decrement stuck, two credits       The bank then takes 0.4 updates a cycle,
-                   instead of three                                   above every load of the bench. No run
-                                                                      measures a bank at saturation.
 =========  ======  =================================================  ==========================================
 
-Bank survivors 1 and 21 call for a poison run over every slot of a row,
-and 110 for a run that drives one bank at saturation and bounds the time
-to drain it. Both are listed as open weaknesses of the bench.
+Bank mutant 96 changes only the pins of an idle SRAM, which the
+sign-off's rule for such pins would set aside, but its analysis of the
+bank did not finish within its limit.
+
+5 Coverage
+==========
+
+The sign-off's coverage check was run on both levels with all twelve
+runs (``signoff run --only coverage``), before and after the additions of
+section 3. Both levels reach every line and branch that the check
+counts, so no item is uncovered and no exclusion is needed. The figures,
+which are the same before and after, are listed below.
+
+=============  ==================  ==================  ==========
+Level          Lines               Branches            Uncovered
+=============  ==================  ==================  ==========
+mib_engine     342 of 342 (100%)   119 of 119 (100%)   none
+mib_bank       125 of 125 (100%)   42 of 42 (100%)     none
+=============  ==================  ==================  ==========
+
+The check counts the instances of a module as one, so a line of the slot
+datapath is reached when any of its 64 instances reaches it. Single
+slots are covered by the mutant draws and the sweeps of section 3, not
+by this figure.
+
+The gate-level runs were not repeated with the longer runs of section 3.

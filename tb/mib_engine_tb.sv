@@ -18,6 +18,8 @@ module mib_engine_tb;
   localparam int COUNTERS      = 1024;
   localparam int FRAME_CYCLES  = 168;        // 25 vectors at 6.72 cycles
   localparam int ERRORS_SHOWN  = 40;
+  localparam int FILL_CYCLES   = 400;
+  localparam int WINDOW_CYCLES = 1000;
 
   // ---------------------------------------------------------------
   // Engine ports
@@ -768,21 +770,25 @@ module mib_engine_tb;
   // ===============================================================
   // Checks at the end of traffic
   // ===============================================================
+  function automatic void check_file_totals();
+    int mismatches;
+    if (!use_file_totals)
+      return;
+    mismatches = 0;
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (accepted_total[counter] != expect_file[counter])
+        mismatches = mismatches + 1;
+    if (mismatches != 0)
+      fail($sformatf("%0d accepted totals differ from the case's expected totals", mismatches));
+  endfunction
+
   task automatic final_readout(int first_row, int last_row);
     logic [55:0] data;
     bit          error;
     longint      ack_edge;
     int          counter;
-    int          mismatches;
 
-    if (use_file_totals) begin
-      mismatches = 0;
-      for (int counter_index = 0; counter_index < COUNTERS; counter_index++)
-        if (accepted_total[counter_index] != expect_file[counter_index])
-          mismatches = mismatches + 1;
-      if (mismatches != 0)
-        fail($sformatf("%0d accepted totals differ from the case's expected totals", mismatches));
-    end
+    check_file_totals();
 
     for (int bank = 0; bank < 4; bank++)
       for (int row = first_row; row <= last_row; row++)
@@ -937,7 +943,80 @@ module mib_engine_tb;
     start_traffic(up_cycle);
     drain(600);
     $display("%0d transfers, %0d stall cycles", transfers, stall_cycles);
+    check_file_totals();
+    saturate_banks();
     final_readout(0, 15);
+  endtask
+
+  // A vector of 8192 bytes or more closes its batch alone, so each one is
+  // an update in every bank. Streams first to last offer such vectors back
+  // to back, which fills their FIFOs, and the vectors taken in a window
+  // then give the rate of the banks.
+  task automatic saturation_window(int first_stream, int last_stream, int polled_bank,
+                                   output int taken, output int requests);
+    logic [47:0] vector;
+    longint      base;
+    longint      first_transfers;
+    int          first_polls;
+
+    base = cycle + 4;
+    for (int stream = first_stream; stream <= last_stream; stream++)
+      for (int index = 0; index < 128; index++) begin
+        vector = random_vector();
+        vector[LENGTH_LSB +: LENGTH_BITS] = 14'($urandom_range(16383, 8192));
+        append_vector(stream, vector, 1, base);
+      end
+    use_file_totals = 1'b0;
+
+    while (cycle < base + FILL_CYCLES)
+      @(negedge clk);
+    if (polled_bank >= 0)
+      start_polling(polled_bank, 50);
+    first_transfers = transfers;
+    first_polls     = polls;
+    idle(WINDOW_CYCLES);
+    taken    = int'(transfers - first_transfers);
+    requests = polls - first_polls;
+    if (polled_bank >= 0)
+      stop_polling();
+    $display("saturation, streams %0d to %0d: %0d vectors and %0d register requests in %0d cycles",
+             first_stream, last_stream, taken, requests, WINDOW_CYCLES);
+
+    // Outside the contract a stream can end with up to seven vectors that
+    // each wait for the flush limit as a batch of their own.
+    wait_streams_done(20000);
+    drain(7 * FLUSH_LIMIT + 600);
+  endtask
+
+  // A bank completes one update every 2 cycles, a register request takes
+  // one of its read cycles, and the credit loop never limits the rate.
+  // The bounds allow two vectors for the edges of a window and one for a
+  // request that straddles it.
+  task automatic saturate_banks();
+    int taken    [0:3];
+    int requests [0:3];
+    int bank_rate;
+    int least;
+
+    bank_rate = WINDOW_CYCLES / 2;
+    saturation_window(0, 15, -1, taken[0], requests[0]);
+    saturation_window(0, 15, 0, taken[1], requests[1]);
+    saturation_window(0, 3, -1, taken[2], requests[2]);
+    saturation_window(0, 11, -1, taken[3], requests[3]);
+
+    if (taken[0] < bank_rate - 2 || taken[0] > bank_rate + 2)
+      fail($sformatf("sixteen saturated streams took %0d vectors in %0d cycles, expected %0d",
+                     taken[0], WINDOW_CYCLES, bank_rate));
+    least = bank_rate - requests[1] - 3;
+    if (taken[1] < least || taken[1] > bank_rate + 2)
+      fail($sformatf("sixteen saturated streams with %0d requests to bank 0 took %0d vectors, expected %0d to %0d",
+                     requests[1], taken[1], least, bank_rate + 2));
+
+    // Three intakes reach three times the rate of one, up to the banks' rate
+    least = ((3 * taken[2] < bank_rate) ? 3 * taken[2] : bank_rate) - 2;
+    if (taken[2] == 0 || taken[3] < least || taken[3] > bank_rate + 2)
+      fail($sformatf("one saturated intake took %0d vectors and three took %0d, expected %0d to %0d",
+                     taken[2], taken[3], least, bank_rate + 2));
   endtask
 
   task automatic preload();
@@ -1061,7 +1140,112 @@ module mib_engine_tb;
     exact_read(1, 3, 0, 1'b0, current_value(counter_of(1, 3, 0)), 1'b0, "counting after the clear");
     exact_read(2, 9, 5, 1'b0, current_value(counter_of(2, 9, 5)), 1'b0, "counting after the clear");
     exact_read(0, 11, 2, 1'b0, current_value(counter_of(0, 11, 2)), 1'b0, "counting after the clear");
+
+    poison_sweep();
     final_readout(0, 15);
+  endtask
+
+  // Two flipped bits of a slot word that leave the given syndrome
+  function automatic logic [63:0] flip_pair(logic [7:0] syndrome);
+    int first;
+    int second;
+    do begin
+      first  = $urandom_range(63);
+      second = syndrome_bit(flip_syndrome(64'd1 << first) ^ syndrome);
+    end while (second < 0);
+    return (64'd1 << first) | (64'd1 << second);
+  endfunction
+
+  // Index-th syndrome whose weight lies from least to most
+  function automatic logic [7:0] syndrome_of_weight(int least, int most, int index);
+    int found;
+    found = 0;
+    for (int value = 1; value < 256; value++)
+      if ($countones(value[7:0]) >= least && $countones(value[7:0]) <= most) begin
+        if (found == index)
+          return value[7:0];
+        found = found + 1;
+      end
+    return '0;
+  endfunction
+
+  // Even syndromes up to weight 6 come from a pair of flipped bits, and
+  // the others from a data bit and the check bits that complete them.
+  function automatic logic [63:0] flip_word(logic [7:0] syndrome);
+    int data_bit;
+    if ($countones(syndrome) % 2 == 0 && $countones(syndrome) <= 6)
+      return flip_pair(syndrome);
+    data_bit = $urandom_range(55);
+    return (64'd1 << data_bit) | {flip_syndrome(64'd1 << data_bit) ^ syndrome, 56'd0};
+  endfunction
+
+  // The first 7 rounds poison half the slots of two rows in every bank,
+  // each with a double flip, so that every slot number sees the 28
+  // syndromes of weight 2. The next 11 rounds poison every slot of four
+  // rows, so that every slot number also sees the 163 syndromes of weight
+  // 4 to 8. A batch of wide vectors updates each row before it is read,
+  // and the slots beside a poisoned one are checked by the final readout.
+  task automatic poison_sweep();
+    localparam int PAIR_ROUNDS  = 7;
+    localparam int HEAVY_ROUNDS = 11;
+    logic [63:0] mask  [0:3][0:3][0:15];
+    logic [55:0] value [0:3][0:3][0:15];
+    logic [55:0] as_read;
+    logic [7:0]  syndrome;
+    bit          pair_round;
+    int          rows;
+    int          row;
+    int          instance_index;
+
+    for (int round = 0; round < PAIR_ROUNDS + HEAVY_ROUNDS; round++) begin
+      pair_round = (round < PAIR_ROUNDS);
+      rows       = pair_round ? 2 : 4;
+      for (int group = 0; group < rows; group++) begin
+        row = (5 * (4 * round + group)) % STREAM_COUNT;
+        for (int bank = 0; bank < 4; bank++)
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            value[group][bank][slot] = current_value(counter_of(bank, row, slot));
+            mask[group][bank][slot]  = '0;
+            if (pair_round && (bank + slot + round + group) % 2 == 0) begin
+              instance_index = 4 * round + 2 * group + bank / 2;
+              syndrome       = syndrome_of_weight(2, 2, (instance_index + slot) % 28);
+              mask[group][bank][slot] = flip_pair(syndrome);
+            end else if (!pair_round) begin
+              instance_index = 16 * (round - PAIR_ROUNDS) + 4 * group + bank;
+              syndrome       = syndrome_of_weight(4, 8, (instance_index + slot) % 163);
+              if (instance_index < 163)
+                mask[group][bank][slot] = flip_word(syndrome);
+            end
+            if (mask[group][bank][slot] != '0)
+              post_flip(bank, row, slot, mask[group][bank][slot]);
+          end
+        for (int index = 0; index < BATCH_MAX; index++)
+          append_vector(row, wide_vector(row, index), 7, 0);
+      end
+      drain(512);
+
+      for (int group = 0; group < rows; group++) begin
+        row = (5 * (4 * round + group)) % STREAM_COUNT;
+        for (int bank = 0; bank < 4; bank++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            if (mask[group][bank][slot] != '0) begin
+              syndrome = flip_syndrome(mask[group][bank][slot]);
+              as_read  = value[group][bank][slot] ^ mask[group][bank][slot][55:0];
+              if (pair_round)
+                exact_read(bank, row, slot, 1'b0, as_read, 1'b1,
+                           $sformatf("poisoned slot, syndrome %02x", syndrome));
+              exact_read(bank, row, slot, 1'b1, as_read, 1'b1,
+                         $sformatf("poisoned slot, syndrome %02x, clear", syndrome));
+              ledger_forgive(counter_of(bank, row, slot));
+            end
+      end
+    end
+
+    // Cleared slots count again
+    for (int stream = 0; stream < STREAM_COUNT; stream++)
+      for (int index = 0; index < BATCH_MAX; index++)
+        append_vector(stream, wide_vector(stream, index), 7, 0);
+    drain(600);
   endtask
 
   // One flip, one vector on stream 5 and a read of bank 1, row 5, slot 0
@@ -1600,6 +1784,9 @@ module mib_engine_tb;
     mgmt_period     = 4.0;
     mgmt_offset     = 1.37;
     watchdog_cycles = 150000;
+    // The poison sweep alone reads about 3,500 counters
+    if (test_name == "ecc_double")
+      watchdog_cycles = 300000;
     void'($urandom(seed));
     $display("test %s, clk period %0.3f ns", test_name, core_period);
 

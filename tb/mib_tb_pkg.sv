@@ -128,4 +128,22 @@ package mib_tb_pkg;
     return {hsiao_check(data), data};
   endfunction
 
+  // Syndrome that a flip mask leaves in any valid word
+  function automatic logic [7:0] flip_syndrome(logic [63:0] mask);
+    return hsiao_check(mask[55:0]) ^ mask[63:56];
+  endfunction
+
+  // Word bit whose single flip gives this syndrome, or -1
+  function automatic int syndrome_bit(logic [7:0] syndrome);
+    if ($countones(syndrome) == 1)
+      for (int position = 0; position < 8; position++)
+        if (syndrome[position])
+          return 56 + position;
+    if ($countones(syndrome) == 3)
+      for (int index = 0; index < 56; index++)
+        if (hsiao_column(index) == syndrome)
+          return index;
+    return -1;
+  endfunction
+
 endpackage
