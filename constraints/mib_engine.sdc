@@ -44,6 +44,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set mgmt [at_mean_arrival mgmt_clk]
 
+# Flat timing across both levels sees the banks' registers too, which
+# would move the mean 51 ps late. There the flat check names the
+# register nearest the mean of the top's own registers.
+if {[info exists ::mib_port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::mib_port_reference clk]]]
+  set mgmt [list -clock mgmt_clk -reference_pin [get_pins [dict get $::mib_port_reference mgmt_clk]]]
+}
+
 # ----------------------------------------------------------------------
 # Status interface, clk
 # ----------------------------------------------------------------------

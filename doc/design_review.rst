@@ -91,3 +91,48 @@ utilization near 53% at about 24,000 cells, the two-register adder loop,
 the 6-cycle register read in both frame phases, the bank load of 0.30
 against 0.5, the FIFO peak occupancy, the Hsiao code width (56 weight-3
 columns of 8 bits) and the 4-bit and 14-bit accumulator limits.
+
+2 Second floorplan
+==================
+
+The second floorplan (bank 145.8 x 129.6 um, die 303.6 um, spine
+44.4 um, status pins in the spine mouth only, denser M8 and M9 mesh,
+scan ports at 200 ps in the functional mode) was reviewed in the same
+way, against the requirements and the routed top of run 29. The findings
+are listed below.
+
+===  ======================================  ========  ==================================  ========================
+#    Failing case                            Severity  Fix or reason for none              Covered by
+===  ======================================  ========  ==================================  ========================
+R15  ``tx_status_valid[1]`` feeds the clock  serious   Open. Clock the input gates and     sign-off setup and hold
+     gate of its input register, clocked               the ready registers from one port   on the status valid
+     95 ps before the port registers' mean,            branch at the mean, and give the    endpoints after the ECO,
+     and the ready register on another                 valid-to-gate path its own budget.  flat timing at SS
+     branch. Hold repair already put two
+     HB4 cells (170 ps) on the shared
+     valid wire, leaving the gate +37.8 ps
+     of setup, and one more would break it.
+R16  Flat timing takes the port budgets'     serious   Open. The flat check must take      flat timing on run 29
+     reference from the mean of the top's              its reference from the top's own    giving +37.8 ps on that
+     and the banks' registers together,                registers and hold the top-to-bank  path
+     51 ps later than the sign-off's, so               mean difference to 20 ps.
+     ``tx_status_valid[1]`` reads -13.0 ps
+     there and +37.8 ps at sign-off.
+R17  The specification's pin plan (two-      minor     Section 11.2 now gives the          pin checks of the flow,
+     track spacing, pins over the banks'               script's sites and the M7 wires     sign-off placement and
+     side edges, all south pins in the                 that cross the south banks.         routing
+     channel) differs from the script's.
+R18  The specification promised a 30 ps      minor     Section 12.1 states sign-off's      sign-off clocks
+     port-register window, while run 29                50 ps and leaves 30 ps as the aim.  (port skew)
+     measured 37.7 ps at SS.
+===  ======================================  ========  ==================================  ========================
+
+Checked without a fault: the outline sums, the bank's rows and sites,
+the 11.976 um channels, the bank pin sites (42% used), the spine rows
+(51% used by run 29's cells), the FIFO row on the M4 pitch, the hop at
+the new distances (at least 458 ps into a bank and 256 ps back at SS in
+run 29), the register read path (6 cycles), the 200 ps scan budget, the
+bank clock pins equidistant from the root, the drop of the new mesh in a
+separate grid analysis (1.32% on VDD and 1.29% on VSS against 1.6%, an
+estimate without the top's own cells), and the widths and spacings of the
+new straps against the deck's rules (not yet run through the deck).

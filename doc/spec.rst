@@ -596,15 +596,18 @@ south    ``reg_*``, clocks, resets, scan    117   M5, M7
 
 Each side edge carries 8 x 49 + 8 = 400 pins, which are the valid bit and
 48 data bits of every port and its ready. They land at the mouth of the
-spine, which is 44.4 um high. At a spacing of two tracks the mouth holds
-462 pins on M4 (48 nm pitch) and 346 on M6 (64 nm pitch). Pins that do
-not fit beside the spine's supply straps are spread on M6 along the side
-edges of the adjoining banks.
+spine between the macro halos (131.6 to 172.0 um), on every third track
+of M4 (48 nm pitch) and of M6 (64 nm pitch). That gives 281 and 211
+sites, of which the pins take 81%. A pin keeps 0.6 um, one global
+routing cell, clear of any supply strap at the edge.
 
 The south pins are the 72 of the register port, 4 clocks and resets, and
-41 scan pins. They land at the mouth of the south channel, whose 12 um
-hold 125 sites on M5 and 93 on M7 at two-track spacing. The 117 pins take
-54% of them, and their wires run up the channel.
+41 scan pins. They take 70 sites on M5, every third track of the channel
+mouth, and 118 sites on M7, every fourth track from 131.8 to 171.8 um.
+About 50 of the M7 pins therefore lie under ``u_bank2`` and ``u_bank3``,
+and their wires cross those banks on M7 to reach the spine. The buffer of
+each south port is placed in the first row of the spine straight above
+its pin, so that the port's own wire is the 130 um up to the spine.
 
 11.3 Bank pins
 --------------
@@ -687,10 +690,13 @@ residual is charged to the 50 ps share of the hop budget (section 13.1).
 
 The RX and TX port registers are the status input registers and the
 ready registers. They are placed at the die edges and share one branch of
-the tree. That branch holds them within 30 ps of their mean arrival,
-which is the tighter of the sign-off's two figures for ASAP7 (5% of the
-period is 50 ps). The skew between that branch and the balanced core
-logic is absorbed in the paths behind the port registers.
+the tree. That branch is meant to hold them within 30 ps of their mean
+arrival, where sign-off allows 50 ps (5% of the period). The skew
+between that branch and the balanced core logic is absorbed in the paths
+behind the port registers. The routed top of run 29 does not yet follow
+this. Its status input registers hang on clock gates fed from the main
+tree's leaves and its ready registers on another branch, 37.7 ps apart
+at SS (design review R15).
 
 Every SRAM clock pin is gated by its own clock gate beside the macro. The
 tree therefore reaches the twenty macros only through gates that stay

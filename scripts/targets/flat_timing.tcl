@@ -39,7 +39,44 @@ foreach index {0 1 2 3} {
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
+# ----------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the top's registers,
+# as sign-off reads them with the banks as views. The clocks are built
+# once here to find the register nearest that mean, leaving out every
+# register inside a bank, and the constraints then take it as reference.
 set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set handle [open constraints/mib_engine.$mode.sdc]
+set mode_text [read $handle]
+close $handle
+foreach variable {mib_clk_period mib_mgmt_period} {
+  if {![regexp "set $variable +(\\S+)" $mode_text -> $variable]} { stop $name "no $variable in the mode's constraints" }
+}
+create_clock -name clk -period $mib_clk_period [get_ports clk]
+create_clock -name mgmt_clk -period $mib_mgmt_period [get_ports mgmt_clk]
+set_propagated_clock [all_clocks]
+
+set ::mib_port_reference [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  set top_pins [dict filter $pins script {pin corners} { expr {![string match u_bank* [get_full_name $pin]]} }]
+  if {[info exists ::env(MIB_FLAT_ALL_REGISTERS)]} { set top_pins $pins }
+  set times [lmap corners [dict values $top_pins] { lindex [dict values $corners] 0 }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best ""
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+    if {$best eq "" || $off < $best_off} { set best [get_full_name $pin]; set best_off $off }
+  }
+  if {$best eq ""} { stop $name "no register of the top on $clock" }
+  dict set ::mib_port_reference $clock $best
+  puts [format "NOTE  %-34s %s, %d registers, mean %.1f ps" "port reference $clock" $best \
+    [dict size $top_pins] [expr {1e12 * $mean}]]
+}
+
 source constraints/mib_engine.$mode.sdc
 
 # The banks' row SRAMs have a typical view only, so their arcs carry the
