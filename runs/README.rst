@@ -59,7 +59,6 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 24   mib_engine  global route,         -         -      -       not       -     -        Engine placed with blocked channels
                  stopped                                   settled
 25   mib_bank    routed, signed off    +22.5     0      +2.3    0         0     3,794    Second floorplan from the first full pass
-                 but for mutants
 26   mib_engine  global route,         +49.8     0      -       8         -     5,087    Second floorplan from the first full pass
                  stopped
 27   mib_engine  global route repair,  -53.3     -3003  -16.8   0         -     -        Second floorplan from the first full pass
@@ -69,6 +68,8 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 29   mib_engine  routed, GDS, whole    -31.9     -70    -5.1    0         24086 5,496    Second floorplan from the first full pass
                  sign-off run
 30   mib_engine  detailed route,       +10.3     0      +2.4    0         -     -        Second floorplan from the first full pass
+                 out of memory
+31   mib_engine  detailed route,       +10.0     0      -0.02   0         -     -        Second floorplan from the first full pass
                  out of memory
 ===  ==========  ====================  ========  =====  ======  ========  ====  =======  =========================================
 
@@ -84,15 +85,15 @@ routed and signed off" show.
 3 Current state
 ===============
 
-The latest database of each level is listed below. The bank's figures
-are those of its whole sign-off run, and the top's are the flow's own
-after the clock tree, with the bank's routed views.
+The latest database of each level is listed below. Both figures are
+those of a whole sign-off run, the top's with the bank's routed views
+(run 29, before its ECO).
 
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 Level        Stage                WNS (ps)  TNS     Hold    Cells    SLVT   Utilization
 ===========  ===================  ========  ======  ======  =======  =====  ================================
-mib_bank     routed, GDS, views   +14.9     0       +11.2   27,276   13     55.2% of the partition
-mib_engine   clock tree repair    -55.9     -281    +12.8   41,661   868    89% of the spine's rows
+mib_bank     routed, GDS, views   +22.5     0       +2.3    27,749   21     53.3% of the partition
+mib_engine   routed, GDS          -31.9     -70     -5.1    36,719   666    51% of the spine's rows
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
 The pictures of both levels are in images/.

@@ -45,10 +45,12 @@ um.
 ===============
 
 The bank was taken again from its floorplan to GDS and views with
-unchanged RTL and settings. The whole sign-off run passed every check
-except ``mutants``, which stopped before drawing because the bench was
-being extended in the same working tree at the time (section 6). The
-figures are listed below, from the flow and from sign-off.
+unchanged RTL and settings. Its first whole sign-off run passed every
+check except ``mutants``, which stopped because the bench was being
+extended in the same working tree at the time. Run again on the same
+layout with the finished bench (commit dc68cca), it gave SIGNOFF PASS
+with 27 checks, recorded in runs/signoff.csv. The figures are listed
+below.
 
 ===========================  ==============  ==============
 Figure                       Run 18          Run 25
@@ -172,17 +174,34 @@ registers.
 
 Flat timing (``make targets-flat``) read the top's routed netlist and
 SPEF of run 29 with the bank's routed netlist and SPEF at each of the
-four instances, in every mode and corner, with the functional budgets of
-the scan ports already at 200 ps. Its results are listed below.
+four instances, in every mode and corner. Its first run took the port
+budgets' reference from the mean clock arrival of all 19,690 registers,
+the banks' included, which lay 48 ps later than that of the top's own
+7,162 registers and made the status inputs read 13.0 ps short. The
+check now names the register nearest the mean of the top's own
+registers, as sign-off does with the banks as views, and the same run
+with the banks left in the mean (``MIB_FLAT_ALL_REGISTERS``) fails as
+before. The results are listed below.
+
+.. code-block:: text
+
+   NOTE  port reference clk                 u_intake1/g_input[0].vector[21]$_DFF_P_/CLK, 7162 registers, mean 386.7 ps
+   NOTE  port reference clk                 u_combiner3/u_delta/g_code[5].g_present.u_queue/frames[1]$_SDFFCE_PP0P_/CLK, 19690 registers, mean 434.7 ps
+   FAIL  flat_timing func ss setup          WNS -13.0 ps, target at least 0
 
 ===========  ===========  ===========  ==================================================
 Mode         Corner       WNS          Worst path
 ===========  ===========  ===========  ==================================================
-func         SS, setup    -13.0 ps     a scan input of a bank (port budget)
+func         SS, setup    -8.0 ps      combiner 1 to crossbar output 1, as in the top's
+                                       own routed timing
 func         TT, hold     -1.4 ps      crossbar output 2 to ``u_bank2`` input queue
 func         FF, hold     -11.7 ps     crossbar output 2 to ``u_bank2`` input queue
 shift        SS, TT, FF   +0.8 ps      hold at FF, every setup over 800 ps
 ===========  ===========  ===========  ==================================================
+
+The means above also show the banks' registers about 75 ps later than
+the top's at SS, against the 20 ps that the hop budget leaves (section
+13.1 of the specification).
 
 The hop's hold miss comes from the bank's clock, not from the data. In
 flat timing the bank's first clock buffer took 92.6 ps at FF, behind the
@@ -209,12 +228,42 @@ Scan shift, top        20 chains (16 of 782, 3 of 2,386, 1 of 77)  PASS
 Scan shift, bank       4 chains of 782 (run 25)                    PASS
 =====================  ==========================================  ======
 
-7 What was not checked
+7 Run 31
+========
+
+Run 31 took the top again from its floorplan with every fix of section 5
+but the grid's V6 cut pitch, and with 10 ps of extra hold margin on the
+paths into the banks (a hold uncertainty of 20 ps at the bank clock pins
+in the repair stages). Its figures are listed below against run 29.
+
+=============================  ==============  ==============
+Figure                         Run 29          Run 31
+=============================  ==============  ==============
+South port buffers moved       0               111
+Bank registers from the top's  +4.9 ps         -0.2 ps
+Hold buffers, tree stage       2,244           607
+Hold buffers, global route     77              135
+Setup after global route       -21.5 ps        +10.0 ps
+Hold after global route        +5.1 ps         -0.02 ps
+Overflow                       0               0
+Router violations              0               5 when stopped
+=============================  ==============  ==============
+
+The detailed route of run 31 was stopped by the kernel in its stubborn
+tile iterations, at 33 GB, with 5 violations left, while a bench build
+and a sign-off run shared the machine. Run 30 had stopped the same way
+at 36 GB. The top's detailed route must run alone.
+
+.. code-block:: text
+
+   Out of memory: Killed process 19132 (openroad.bin) total-vm:33853444kB, anon-rss:33211336kB
+
+8 What was not checked
 ======================
 
-Run 29 is the database before its ECO, since the ECO stopped, and it
-was routed with the flow as it stood before the fixes of section 5. Run
-30 repeated it with the scan budgets and the new ECO, reached +10.3 ps
-and +2.4 ps after the global route, and was stopped by the kernel when
-its detailed route took 36 GB beside other jobs. The idle power of the
-top was not measured.
+Run 29 is the database before its ECO, since the ECO stopped, and it was
+routed with the flow as it stood before the fixes of section 5. No run
+with those fixes reached detailed routing's end, so they are unproven on
+a routed top: the slew of the south ports, the clock slew limit, the
+denser mesh, the V6 cut pitch, the ECO's repair of hold, and the hop's
+hold in flat timing. The idle power of the top was not measured.
