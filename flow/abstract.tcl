@@ -13,9 +13,9 @@ source flow/setup.tcl
 set ::mib_view 1
 set ::clock_tree_built 1
 read_constraints $root/constraints/mib_bank.func.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
 set tag [string tolower $corner]
+extract_routed $build/abstract_$tag.spef
+
 file mkdir $build/views
 write_timing_model -library_name mib_bank_$tag -cell_name mib_bank $build/views/mib_bank_$tag.lib.part
 file rename -force $build/views/mib_bank_$tag.lib.part $build/views/mib_bank_$tag.lib

@@ -15,7 +15,8 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed $build/clock_report_[string tolower $corner].spef
+  file delete $build/clock_report_[string tolower $corner].spef
 } else {
   estimate_parasitics -placement
 }

@@ -75,6 +75,63 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
+# ----------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------
+# The tree builder left some leaves 60 to 105 um long on the spine's
+# edges, whatever the cluster diameter, and their far clock pins reached
+# 86 ps of slew at TT in run 35 (limit 60). A leaf longer than the limit
+# is cut in two at the median of its sinks, and a second buffer of its
+# driver's size drives the far half. Each buffer goes to the centre of
+# its own half.
+proc half_centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc split_wide_leaves {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+    }
+    set box [$net getTermBBox]
+    set along_x [expr {[$box dx] >= [$box dy]}]
+    set length [expr {$along_x ? [$box dx] : [$box dy]}]
+    if {$driver eq "" || [llength $sinks] < 4 || $length <= [ord::microns_to_dbu $limit]} continue
+
+    set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] [expr {$along_x ? 0 : 1}]] $iterm}]
+    set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set middle [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$middle - 1}]]
+    set far  [lrange $ordered $middle end]
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $driver setLocation {*}[half_centre $near]
+    $buffer setLocation {*}[half_centre $far]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  global_connect
+  puts "MIB-CLOCK $split leaves longer than $limit um split in two"
+}
+if {$clock_leaf_length ne ""} {
+  split_wide_leaves $clock_leaf_length
+}
+
 # The arrivals are judged from here on with the tree propagated.
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.func.sdc
@@ -111,6 +168,86 @@ rebuild_delay_chains $delay_chain_cell
 detailed_placement -max_displacement $dpl_displacement
 global_connect
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Weak tree drivers
+# ----------------------------------------------------------------------
+# In run 35 the inputs of leaf buffers in the combiners' gated trees and
+# the root's own input read 70 to 119 ps of slew at TT, over the flow's
+# limit. Every driver in the tree whose loads see more than the limit
+# is moved one size up in its family, a few rounds at most.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk mgmt_clk}} { lappend nets [$bterm getNet] }
+  }
+  set seen [dict create]
+  set tree {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $tree
+}
+
+proc next_size {master} {
+  set ladders {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+  }
+  foreach ladder $ladders {
+    set at [lsearch -exact $ladder $master]
+    if {$at >= 0 && $at < [llength $ladder] - 1} { return [lindex $ladder [expr {$at + 1}]] }
+  }
+  return ""
+}
+
+proc strengthen_tree_drivers {limit rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set sized 0
+    set over 0
+    foreach net [clock_tree_nets] {
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $limit || $driver eq ""} continue
+      incr over
+      set bigger [next_size [[$driver getMaster] getName]]
+      if {$bigger eq ""} continue
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      incr sized
+    }
+    puts "MIB-CLOCK round $round: $over tree nets over $limit ps, $sized drivers sized up"
+    if {!$sized} break
+  }
+}
+if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
+  strengthen_tree_drivers $clock_slew_limit $clock_driver_rounds
+  detailed_placement -max_displacement $dpl_displacement
+  global_connect
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------
 # Root at the die centre
@@ -195,20 +332,51 @@ if {[llength $held]} {
   set latency [view_latency $block_view]
   set nets [dict create top $centre blocks $centre]
   set loads [dict create top $top_loads blocks $block_loads]
-  # The early side is chosen once, and the chain stops where the other
-  # side would become the early one, within one stage of the balance.
+  # Each stage goes on the early side, and of the delay cells the one
+  # that leaves the two sides nearest is kept. A stage that brings them
+  # no nearer is taken out again. A whole BUFx12f stage turned the
+  # blocks from 37 ps early into 32 ps late on the views of run 36,
+  # since the centre buffer speeds up as loads move behind the stage.
   set stages 0
   set offset [block_offset $held $latency]
-  set early_side [expr {$offset > 0 ? "top" : "blocks"}]
-  set sign [expr {$offset > 0 ? 1 : -1}]
-  while {$sign * $offset > $balance_step / 2.0 && $stages < $balance_limit} {
-    incr stages
-    set y [expr {$centre_y + $stages * [$root_master getHeight]}]
-    dict set nets $early_side [delay_stage $block $delay_master [dict get $nets $early_side] \
-      [dict get $loads $early_side] $stages $centre_x $y]
+  while {abs($offset) > $balance_step / 2.0 && $stages < $balance_limit} {
+    set early_side [expr {$offset > 0 ? "top" : "blocks"}]
+    set index [expr {$stages + 1}]
+    set y [expr {$centre_y + $index * [$root_master getHeight]}]
+    set before_net [dict get $nets $early_side]
+    set stage_net [delay_stage $block $delay_master $before_net [dict get $loads $early_side] $index $centre_x $y]
+    set stage [$block findInst clk_balance_$index]
+    set best ""
+    foreach cell $delay_buffer_cells {
+      $stage swapMaster [[ord::get_db] findMaster $cell]
+      set trial [block_offset $held $latency]
+      set slew [tcl::mathfunc::max {*}[lmap {iterm net} $held {
+        get_property [get_pins "[[$iterm getInst] getName]/clk"] slew_max}]]
+      puts [format "MIB-CLOCK stage %d %s: blocks %+.1f ps, block pin slew %.1f ps" $index $cell $trial $slew]
+      if {$best eq "" || abs($trial) < abs([lindex $best 1])} { set best [list $cell $trial] }
+    }
+    if {$best eq "" || abs([lindex $best 1]) >= abs($offset)} {
+      foreach iterm [dict get $loads $early_side] {
+        $iterm disconnect
+        $iterm connect $before_net
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      global_connect
+      set offset [block_offset $held $latency]
+      break
+    }
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    dict set nets $early_side $stage_net
+    set stages $index
     set offset [block_offset $held $latency]
   }
   puts [format "MIB-CLOCK %d delay buffers, blocks %+.1f ps from the top" $stages $offset]
+
+  # The trunk from the clock pin to the root crosses half the die.
+  repair_clock_nets
+  set offset [block_offset $held $latency]
+  puts [format "MIB-CLOCK trunk repaired, blocks %+.1f ps from the top" $offset]
   detailed_placement -max_displacement $dpl_displacement
   global_connect
   estimate_parasitics -placement

@@ -16,6 +16,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------
+# Electrical repair after the scan stitch
+# ----------------------------------------------------------------------
+# The chains are stitched after the repair of placement, so long chain
+# hops and scan outputs are buffered here, where they start. In run 35
+# the wire from chain 16's last register to the scan_out[16] buffer
+# reached 442 ps of slew at this stage and stayed unbuffered.
+repair_design
+report_worst_slack -max
+
+# ----------------------------------------------------------------------
 # Setup at SS
 # ----------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
@@ -32,7 +42,8 @@ report_tns
 # several buffers. The margin covers the bank's hold being a few ps
 # worse in flat timing at the top.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------

@@ -24,5 +24,4 @@ if {$unrouted} { fail_stage "$unrouted signal nets without wires" }
 write_db $build/6_2_route.odb
 
 # Extraction drops the router's patches, so it follows the database.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_route.spef
+extract_routed $build/6_2_route.spef

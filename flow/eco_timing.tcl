@@ -28,9 +28,10 @@ report_worst_slack -min
 report_tns
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "MIB-ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set slew_pins   [sta::max_slew_violation_count]
+puts [format "MIB-ECO before: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup_slack $hold_slack $slew_pins]
 
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target} {
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target && $slew_pins == 0} {
   puts "MIB-ECO nothing to mend"
   write_db $build/6_3_eco.odb
   exit 0
@@ -39,58 +40,73 @@ if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target} {
 # ----------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------
-# Every cell in place now is locked, so that only new and resized cells
-# move in the legalisation that follows.
 set before [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
 # Each repair runs only where its check fails, since setup repair on the
 # routed top stopped on a net that it did not need to change (RSZ-0074).
+if {$slew_pins > 0} {
+  repair_design
+}
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 }
 if {$hold_slack < $eco_hold_target} {
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   set_dont_use $hold_cells
 }
-detailed_placement -max_displacement $dpl_displacement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-filler_placement $fill_cells
 
-# Wires of every net on a new, moved or resized cell are removed, so
-# that the router connects them afresh.
-set touched [dict create]
-set changed 0
+# Only new and resized cells may move in the legalisation. Cells locked
+# ahead of the repairs still moved in run 35 (5,524 for 22 edits, and
+# 11,008 nets were routed again), so the lock follows the repairs.
+set edited {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  incr changed
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend edited $inst
+  }
+}
+detailed_placement -max_displacement $dpl_displacement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+filler_placement $fill_cells
+
+# Wires of every net on an edited cell are removed, so that the router
+# connects them afresh.
+set touched [dict create]
+foreach inst $edited {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
+set moved 0
+foreach inst $locked {
+  if {[dict get $before [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} { incr moved }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "MIB-ECO $changed cells changed, [dict size $touched] nets rerouted"
+puts "MIB-ECO [llength $edited] cells edited, $moved locked cells moved, [dict size $touched] nets rerouted"
 
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
 # The router can stop on a pin without an access point on a net that
 # the ECO did not touch. The wires of such nets are removed as well and
 # the route is run again.
+set route_start [clock seconds]
 for {set round 1} {1} {incr round} {
   set log $build/logs/6_3_eco_route_$round.log
   if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1]}]} break
@@ -106,15 +122,17 @@ for {set round 1} {1} {incr round} {
     puts "MIB-ECO round $round: rerouting [$net getName] for $pin"
   }
 }
+puts "MIB-ECO detailed route [expr {[clock seconds] - $route_start}] s in $round rounds"
 global_connect
 check_placement -verbose
 check_supplies
 
 write_db $build/6_3_eco.odb
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/6_3_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts [format "MIB-ECO after: setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "MIB-ECO after: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count]]

@@ -7,9 +7,9 @@ read_db $::env(MIB_ODB)
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.$mode.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
 set tag [string tolower $corner]
+extract_routed $build/final_report_${mode}_$tag.spef
+file delete $build/final_report_${mode}_$tag.spef
 file mkdir $build/reports
 set report $build/reports/final_${mode}_$tag.rpt
 report_worst_slack -max

@@ -16,5 +16,4 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+extract_routed $build/final.spef

@@ -41,9 +41,11 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement -max_displacement $dpl_displacement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt

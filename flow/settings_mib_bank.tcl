@@ -27,8 +27,11 @@ set cts_cluster_size      24
 set cts_cluster_diameter  20
 set cts_setup_margin      20
 set clock_slew_limit      {}
+set clock_leaf_length     {}
+set clock_driver_rounds   0
 set delay_chain_cell      BUFx6f_ASAP7_75t_L
 set hold_margin           15
+set hold_setup_margin     0
 set hold_buffer_percent   20
 set block_hold_margin     0
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -25,11 +25,17 @@ set cts_cluster_diameter  20
 set cts_setup_margin      20
 # The top's free branch had five leaves at 80 to 93 ps at TT.
 set clock_slew_limit      70
+set clock_leaf_length     40
+set clock_driver_rounds   3
 # Most of the top's flops sit on a scan chain whose QN to SI hop has 0
 # to 15 ps of hold slack at FF. A margin of 15 ps gave 4,616 such shift
 # paths a buffer, so the top repairs to 5 ps and the ECO mends the rest.
 set delay_chain_cell      BUFx6f_ASAP7_75t_L
 set hold_margin           5
+# Hold repair keeps this much setup slack on every path that it
+# delays. Without it, two HB4 cells on a status valid input left the
+# input clock gate 7 ps of setup at SS (design review R15).
+set hold_setup_margin     40
 set hold_buffer_percent   20
 set block_hold_margin     10
 set hold_cells            {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -45,6 +51,7 @@ set root_buffer_cell      BUFx12f_ASAP7_75t_L
 # A BUFx4 stage gave the four bank clock pins 105 ps of slew at SS, so
 # the delay stages are as strong as the root.
 set delay_buffer_cell     BUFx12f_ASAP7_75t_L
+set delay_buffer_cells    {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set balance_step          25.0
 set balance_limit         12
 

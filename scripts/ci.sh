@@ -5,6 +5,8 @@
 # Usage: scripts/ci.sh
 # Four independent lanes run side by side, four cores each. A lane stops
 # at its first failing step, and every step's log stays in build/ci/.
+# The function checks of the two levels take 10 and 14 minutes, so they
+# sit in different lanes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,9 +17,9 @@ mkdir -p "$logs"
 # ----------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------
-lane_function="model cases-check function-bank function-engine"
+lane_function="model cases-check function-bank"
 lane_bank="bank-global bank-targets early-bank"
-lane_engine="early-engine"
+lane_engine="early-engine function-engine"
 lane_xcheck="xcheck"
 
 run_lane() {

@@ -16,9 +16,10 @@ targets_log = 2>&1 | tee $(TARGETS_OUT)/$(1).log
 .PHONY: targets targets-bank targets-engine
 targets: targets-bank targets-engine
 
-targets-bank: targets-slvt-bank targets-utilization targets-power-bank targets-scan-bank
+targets-bank: targets-slvt-bank targets-utilization targets-power-bank targets-scan-bank targets-clock-slew-bank
 
-targets-engine: targets-slvt-engine targets-channels targets-power-engine targets-scan-engine targets-flat
+targets-engine: targets-slvt-engine targets-channels targets-power-engine targets-scan-engine targets-flat \
+	targets-clock-slew-engine
 
 $(TARGETS_OUT):
 	mkdir -p $@
@@ -84,6 +85,24 @@ targets-scan-bank: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
 
 targets-scan-engine: $(TARGETS_OUT)/cells/cells.v | $(TARGETS_OUT)
 	set -o pipefail; $(TARGETS_ENV) scripts/targets/scan_shift.sh mib_engine build/targets/scan/mib_engine $(call targets_log,scan_mib_engine)
+
+# ----------------------------------------------------------------------
+# Slew in the clock tree
+# ----------------------------------------------------------------------
+# Sign-off reads the slew at register clock pins at TT only. The flow's
+# own limit on clock paths is held here at every pin of the final tree,
+# at each corner and in each mode.
+clock_slew = status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  ( set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=$(1) MIB_MODE=$$mode MIB_CORNER=$$corner \
+	    $(TARGETS_STA) scripts/targets/clock_tree_slew.tcl 2>&1 | tee $(TARGETS_OUT)/clock_slew_$(1)_$${mode}_$$corner.log ) || status=1; \
+	done; done; exit $$status
+
+.PHONY: targets-clock-slew-bank targets-clock-slew-engine
+targets-clock-slew-bank: | $(TARGETS_OUT)
+	$(call clock_slew,mib_bank)
+
+targets-clock-slew-engine: | $(TARGETS_OUT)
+	$(call clock_slew,mib_engine)
 
 # ----------------------------------------------------------------------
 # Flat timing across both levels
