@@ -2,7 +2,7 @@
 # ======================================================================
 # power_sim.sh                  Workload and idle activity on netlists
 # ======================================================================
-# Usage: scripts/targets/power_sim.sh LEVEL OUT_DIR   (LEVEL mib_bank or mib_engine)
+# Usage: scripts/targets/power_sim.sh mib_bank OUT_DIR
 set -euo pipefail
 level=$1
 out=$2
@@ -30,27 +30,17 @@ engine_rtl=$(echo "$rtl" | tr ' ' '\n' | grep -vx 'rtl/mib_bank.sv' | tr '\n' ' 
 bench="tb/mib_tb_pkg.sv tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mib_engine_tb.sv"
 probe=scripts/targets/mib_power_tb.sv
 
-# At the bank level the bank's netlist stands at u_bank0 to u_bank3 under
-# the top's RTL, and u_bank0 is dumped. At the top the engine's netlist
-# replaces the rest of the RTL as well.
-if [ "$level" = mib_bank ]; then
-  design="$cells/cells.v $cells/clock_gates.sv $engine_rtl $build/mib_bank/final.v"
-  scope=mib_engine_tb.dut.u_bank0
-  define=""
-elif [ "$level" = mib_engine ]; then
-  [ -f "$build/mib_engine/final.v" ] || fail "missing $build/mib_engine/final.v, the top is not routed yet"
-  design="$cells/cells.v $cells/clock_gates.sv $build/mib_engine/final.v $build/mib_bank/final.v"
-  scope=mib_engine_tb.dut
-  define=+define+MIB_POWER_ENGINE
-else
-  fail "unknown level"
-fi
+# The bank's netlist stands at u_bank0 to u_bank3 under the top's RTL,
+# and u_bank0 is dumped. The top is measured by engine_power.sh.
+[ "$level" = mib_bank ] || fail "unknown level"
+design="$cells/cells.v $cells/clock_gates.sv $engine_rtl $build/mib_bank/final.v"
+scope=mib_engine_tb.dut.u_bank0
 
 # The netlist gives about 250 MB of C++, which is built without
 # optimization. Every run still takes well under a minute.
 flags=(--binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
-       --top-module mib_engine_tb $define -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+       --top-module mib_engine_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
 run=(+verilator+seed+1 +test=workload +period_ns=1)
 
 # ---------------------------------------------------------------

@@ -71,10 +71,12 @@ targets-power-bank: $(POWER_OUT)/cells/cells.v | $(POWER_OUT)/power
 targets-latency: | $(POWER_OUT)/power
 	set -o pipefail; $(POWER_ENV) scripts/targets/read_latency.sh $(POWER_OUT)/power/mib_bank/read_latency.txt $(call power_log,read_latency)
 
-targets-power-engine: $(POWER_OUT)/cells/cells.v | $(POWER_OUT)/power
-	set -o pipefail; $(POWER_ENV) scripts/targets/power_sim.sh mib_engine $(POWER_OUT)/power/mib_engine $(call power_log,power_sim_mib_engine)
-	set -o pipefail; $(POWER_ENV) MIB_LEVEL=mib_engine MIB_ACTIVITY=$(POWER_OUT)/power/mib_engine \
-	  $(TARGETS_STA) scripts/targets/idle_power.tcl $(call power_log,idle_power_mib_engine)
+# The top is measured by the sign-off power check, once over each window,
+# which reads build/ whatever MIB_BUILD says. The banks' standard cells
+# come from the bank's check, so that check runs first and must pass.
+targets-power-engine: targets-power-bank | $(POWER_OUT)/power
+	set -o pipefail; $(POWER_ENV) scripts/targets/engine_power.sh $(POWER_OUT)/power/mib_engine \
+	  $(POWER_OUT)/idle_power_mib_bank.log $(call power_log,idle_power_mib_engine)
 
 # ----------------------------------------------------------------------
 # Scan shift

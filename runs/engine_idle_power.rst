@@ -1,0 +1,193 @@
+.. ======================================================================
+.. engine_idle_power.rst        Idle power of the engine from sign-off runs
+.. ======================================================================
+
+===========================================
+Idle power of the engine from sign-off runs
+===========================================
+
+1 Cause
+=======
+
+The first check of the top's idle power built the routed top's netlist,
+with the bank's netlist at each of the four instances, into a traced
+Verilator 5.046 model (``make targets-power-engine`` on run 35). The
+build stopped at the bench's fork of its drivers:
+
+.. code-block:: text
+
+   %Error: Internal Error: tb/mib_engine_tb.sv:1797:7: ../V3Localize.cpp:210: AstVarRef not under function
+    1797 |       run_stream_driver();
+   FAIL  power_sim mib_engine: netlist build, see build/targets/power/mib_engine/gate_build.log
+
+The same error came back with the top's port nets and input buffers left
+out of the trace, and the build faulted with that optimization turned off
+(``-fno-localize``). The top's idle power was therefore not measured.
+
+2 Method
+========
+
+The sign-off power check already simulates the top's final netlist on
+the workload test, with the banks as RTL. It counts the toggles of every
+pin itself, without a trace, and writes the power of each instance at TT
+with the extracted parasitics to ``power/instances.tsv``. Its window can
+be given by the names of two figures that the run prints.
+
+``engine_power.sh`` writes two variants of the top's sign-off
+configuration into the build folder. Each has a name of its own
+(``mib_engine-idle``, ``mib_engine-workload``), so that no run touches the
+level's records, and sets the power window to ``idle_start_ns`` and
+``idle_end_ns`` or to ``workload_start_ns`` and ``workload_end_ns``. Each
+variant runs as ``signoff run VARIANT --only power -j 4``, one after the
+other. ``power_groups.tcl`` then sorts the top's cells in STA into cells
+on clock nets (every output in the clock network, as in the clock group
+of ``report_power``), cells on the paths from the status data pins to
+their first registers, those registers, and other registers.
+``engine_power.py`` sums the standard cells of each run, without the four
+banks and the four ``fakeregfile_64x64``, and adds four times the bank's
+figures. It fails when a run did not average over its own window, when
+the bank was measured over other windows, on any line of a table that it
+cannot read, and when the top alone or the whole engine is over 15%.
+
+One run of ``make targets-power-engine`` takes about 18 minutes from an
+empty ``build/targets``: 7.5 minutes for the bank's check, 280 to 310 s
+for each power run, which holds up to 5.7 GB, and 20 s of STA.
+
+The bank's figures come from ``make targets-power-bank``, which the rule
+runs first and which must pass. They rest on these assumptions:
+
+- The netlist of ``u_bank0`` with its own parasitics stands under the
+  top's RTL and is dumped over the same two windows of the same test and
+  seed.
+- The clock nets are not traced. STA gives the ungated tree the clock's
+  activity and carries each clock gate's simulated output through the
+  buffers below it.
+- Every bank draws what ``u_bank0`` draws. In the top's workload run the
+  four banks receive about the same number of delta vectors, but the 224
+  delta data pins of ``u_bank0`` toggle 3.3 times per ns in all, against
+  10.6 to 14.0 at the other three. Four times the bank's workload
+  figure is therefore probably low, which makes the engine's ratio
+  pessimistic.
+
+3 Results
+=========
+
+The figures below come from ``make targets-power-engine`` on the top's
+routed database of run 35 and the bank's of run 32, at TT with routed
+parasitics. The windows are 598 to 9,838 ns for the workload and 10,597
+to 11,197 ns for idle.
+
+=======================  =========  ==================  =============  ==========  =======
+Part                     Idle (mW)  Clock nets at idle  Workload (mW)  Idle share  Verdict
+=======================  =========  ==================  =============  ==========  =======
+Top alone                3.683      1.716 (47%)         10.036         36.7%       FAIL
+Bank, each of four       0.308      0.231 (75%)         2.468          12.5%       PASS
+Engine, top and banks    4.915      2.640 (54%)         19.908         24.7%       FAIL
+=======================  =========  ==================  =============  ==========  =======
+
+The check prints these lines:
+
+.. code-block:: text
+
+   NOTE  top idle                           3.683 mW: clock nets 1.716, status data paths 0.825, their registers 0.210, other registers 0.894, other logic 0.039
+   NOTE  engine, top and 4 banks            idle 4.915 mW (clock nets 2.640, 54%), workload 19.908 mW (clock nets 6.343), 24.7%
+   FAIL  idle_power mib_engine top          36.7% (idle 3.683 mW, workload 10.036 mW, TT, routed parasitics), target at most 15%
+   FAIL  idle_power mib_engine              24.7% (idle 4.915 mW, workload 19.908 mW, TT, routed parasitics), target at most 15%
+
+Both figures miss the target, which stays open.
+
+4 Idle power of the top
+=======================
+
+The top's power in each window is split below by the groups of
+``power_groups.tcl``.
+
+====================================  =========  =============
+Group                                 Idle (mW)  Workload (mW)
+====================================  =========  =============
+Clock nets                            1.716      3.143
+Status data paths (2,471 cells)       0.825      0.825
+Status data registers (768)           0.210      0.361
+Other registers (6,467)               0.894      2.675
+Other logic                           0.039      3.032
+Top                                   3.683      10.036
+====================================  =========  =============
+
+The clock nets run whether or not a bank has work. At idle the ungated
+trunk and leaf buffers (100 cells) draw 1.127 mW, the latency-balancing
+chains (79 BUFx6f, ``delaybuf_*``) 0.452 mW, the dummy loads of the tree
+builder 0.075 mW and the 168 clock gates 0.057 mW, while the gated
+branches draw almost nothing. Across the engine the clock nets alone
+draw 13.3% of the workload figure at idle, which leaves 0.35 mW of the
+target for every other cell of the five partitions.
+
+The testbench drives random data on the status data pins of every stream
+whose valid is low. The input buffers and the 1,703 hold buffers between
+these pins and their registers therefore draw the same 0.825 mW in both
+windows, and the gated registers 0.210 mW at idle through their data
+pins. Without these 1.035 mW the idle figure would be 2.65 mW at the
+top (26%) and 3.88 mW for the engine (19.5%), an estimate from the same
+runs, so held data alone would not meet the target.
+
+The other registers at idle are the ungated control state, chiefly in
+the combiners (0.547 mW) and the intakes' FIFO pointers, fill counts and
+ready flags (232 registers, 0.296 mW).
+
+5 Before and after
+==================
+
+The state before and after the change is listed below.
+
+==========================  ==============================  ==================================
+Item                        Before                          After
+==========================  ==============================  ==================================
+Top's netlist activity      internal error in V3Localize    sign-off power check, two windows
+Idle power, top alone       not measured                    36.7%
+Idle power, engine          not measured                    24.7%
+Clock share of idle power   bank only (75%)                 top 47%, engine 54%
+Run time                    -                               about 18 minutes, bank included
+==========================  ==============================  ==================================
+
+6 Checks seen to fail
+=====================
+
+Each part was run once on a bad input. The inputs and results are listed
+below.
+
+=================  ===============================================  ==========================================
+Script             Bad input                                        Result
+=================  ===============================================  ==========================================
+engine_power.py    idle run without ``instances.tsv``               FAIL, missing power/instances.tsv
+engine_power.py    a power value replaced by ``0.0000x12``          FAIL, line 5000 has a value that is not
+                                                                    a number
+engine_power.py    a line with its last column cut                  FAIL, line 7000 has 5 fields
+engine_power.py    the whole-run sign-off output given as idle      FAIL, averaged over 44089.37 ns, not the
+                                                                    idle window of 600 ns
+engine_power.py    idle and workload runs swapped                   FAIL, averaged over 9240.0 ns
+engine_power.py    bank log with another idle window                FAIL, measured over another idle window
+engine_power.py    bank log without its idle line                   FAIL, no power of the idle window
+engine_power.py    group list naming an unknown cell                FAIL, names a cell that is not in the
+                                                                    power table
+engine_power.py    idle powers scaled by 0.1                        PASS, 3.7% and 8.0%
+engine_power.sh    configuration with a power window already set    FAIL, already sets a power window
+engine_power.sh    configuration without a ``[power]`` table        FAIL, no single [power] table
+engine_power.sh    ``MIB_BUILD`` naming another build folder        FAIL, the power runs read build/
+power_groups.tcl   build folder without the top's netlist           FAIL, missing final.v
+=================  ===============================================  ==========================================
+
+The scaled input shows that the verdict can pass. An earlier version of
+that input, written with six digits, failed because the columns no longer
+added up. The rule itself fails on run 35 as it stands, where make stops
+with ``Error 1`` after the two FAIL lines of section 3.
+
+7 Not checked
+=============
+
+The simulation has no delays, so glitches are not counted, which
+understates the workload power more than the idle power. The libraries
+are TT only and the extraction has one RC corner. The banks are taken as
+four copies of ``u_bank0`` (section 2). Idle with held status data was
+not simulated, since the testbench is unchanged. The power runs read
+``build/`` and not ``MIB_BUILD``, and the rule stops when the bank's own
+check fails, read latency included. SRAM power is left out at both
+levels, since it rests on estimates.
