@@ -8,6 +8,7 @@ JOBS    ?= 8
 
 include flow/flow.mk
 include scripts/targets/targets.mk
+include scripts/handoff/risks.mk
 
 # ----------------------------------------------------------------------
 # Model and test cases

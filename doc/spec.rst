@@ -779,14 +779,52 @@ Bank ports                                               Constraint     Value
 ``scan_en``, ``scan_in``, ``scan_out``                   shift, 10 ns   2.0 ns
 =======================================================  =============  =======
 
-13.2 Top port budgets
----------------------
+13.2 Port budgets
+-----------------
 
-The top's port budgets count from the mean clock arrival at the port
-registers, as the sign-off reads them, so the insertion delay is not
-charged to them. The internal share of each is the period less the
-external delay and the 30 ps setup uncertainty. The budgets are listed
-below.
+The port budgets of both levels count from the mean clock arrival at the
+level's own registers. The constraints take the register nearest that
+mean as the reference of every port delay, so the insertion delay of the
+level's tree is not charged to the budgets. Minimum delays are zero.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF, at both levels and in both modes.
+
+The partition's budgets are the 570 ps of section 13.1, at every input
+and output of the crossbar hop. In the functional mode its scan ports
+take the same 570 ps. In the shift mode every port of the bank takes
+2.0 ns of the 10 ns period.
+
+One set of partition budgets serves all four placements. Flat timing of
+the routed top with the routed bank at every instance checks them at each
+placement, with the extracted parasitics of both levels. The slack of
+each hop is split at the bank pin, and the whole boundary net is charged
+to the top. An input then has to reach the bank between 0 and 570 ps after
+the bank's reference, and the top has to capture any output that leaves
+the bank by 400 ps. The top's margins against these budgets are listed
+below for the worst bit of each group, setup at SS and hold at FF (top
+run 35, bank run 32, scripts/handoff/risks_hop.tcl).
+
+=========  ===============  ===============  ===============  ===============
+Instance   Delta in (ps)    Request in (ps)  Credit out (ps)  Return out (ps)
+           setup, hold      setup, hold      setup, hold      setup, hold
+=========  ===============  ===============  ===============  ===============
+u_bank0    387.3, 7.6       366.1, 38.3      392.9, 61.7      211.4, 66.7
+u_bank1    396.7, 15.2      364.6, 55.1      393.3, 50.5      184.7, 64.6
+u_bank2    444.0, 11.5      370.5, 41.5      410.7, 80.2      164.8, 56.7
+u_bank3    394.1, 21.6      367.6, 41.8      426.0, 54.2      186.2, 80.2
+=========  ===============  ===============  ===============  ===============
+
+Every margin is positive, so the budgets hold in all four placements. The
+smallest is the hold margin of the delta bus at ``u_bank0`` (7.6 ps at
+``delta_data[114]``). The bank's own share is closed by its sign-off
+against the same budgets. In the flat split that share of the return bus
+comes to -6.3 ps of hold at ``u_bank2`` and -5.8 ps at ``u_bank3``,
+because OCV on the top's tree moves the early and late arrival of the
+bank's reference 40 ps apart at FF, against 25 ps in the bank alone. The
+top's margin covers it, and the whole hop holds by 73.3 and 90.0 ps.
+
+The top's port budgets are listed below. The internal share of each is
+the period less the external delay and the 30 ps setup uncertainty.
 
 =========================================  ========  ==========  ==========
 Ports                                      Period    External    Internal
@@ -879,3 +917,150 @@ Standard-cell power with all sixteen streams idle must stay within 15% of
 its value under the sustained workload. Every SRAM clock and every wide
 data register is gated by its valid, so an idle engine clocks mainly its
 control state, the ungated trunk of the tree and the clock gates.
+
+14 Known risks
+==============
+
+The requirements name four risks of this floorplan. Each is answered
+below with figures from the routed layouts of the bank (run 32) and the
+top (run 35). The scripts ``risks_wires.tcl``, ``risks_hop.tcl`` and
+``risks_bank.tcl`` under scripts/handoff/ measure them (``make handoff-risks``).
+
+14.1 Buses from the spine
+-------------------------
+
+Each crossbar output drives a 224-bit delta bus into its bank, and each
+bank drives a 64-bit return bus to the core side of the register port.
+The crossbar's output registers are placed at the spine's edge beside
+the bank pins, so most delta bits are short and none needs a repeater.
+The return bus runs to the register port at the spine centre. The routed
+length of each bit on the top is counted from its register, through the
+register's output inverter or any buffer, to the bank pin. The lengths
+and layers are listed below.
+
+========  =====  ===================  =========  =======  ===============================
+Instance  Bus    Longest bit (um)     Mean (um)  Buffers  Layers, share of length
+========  =====  ===================  =========  =======  ===============================
+u_bank0   delta  108.1 (bit 112)      19.0       0        M2 to M6, 44% on M4
+u_bank0   rsp    105.0 (bit 24)       68.2       27       M2 to M7, 42% on M5
+u_bank1   delta  61.3 (bit 78)        10.5       0        M2 to M7, 49% on M3
+u_bank1   rsp    112.8 (bit 60)       70.4       0        M2 to M6, 47% on M5
+u_bank2   delta  58.3 (bit 152)       12.1       0        M2 to M7, 38% on M3
+u_bank2   rsp    63.1 (bit 35)        30.6       43       M2 to M6, 51% on M4
+u_bank3   delta  87.5 (bit 83)        13.6       0        M2 to M7, 41% on M3
+u_bank3   rsp    79.8 (bit 60)        33.5       22       M2 to M7, 48% on M4
+========  =====  ===================  =========  =======  ===============================
+
+Every bit stays on the top's signal layers. The worst bit of each bus
+meets setup at SS by at least 293.2 ps and hold at FF by at least
+26.7 ps. The slack of each bank is given in section 14.2.
+
+14.2 Crossbar hop
+-----------------
+
+The hop from a crossbar output register to a bank's input register has no
+pipeline station, and neither has the way back. Flat timing across both
+levels, with the extracted parasitics of both, gives the slack of every
+hop listed below. Setup is at SS and hold at FF, for the worst bit of
+each group.
+
+=========  ===============  ===============  ===============  ===============
+Instance   Delta in (ps)    Request in (ps)  Credit out (ps)  Return out (ps)
+           setup, hold      setup, hold      setup, hold      setup, hold
+=========  ===============  ===============  ===============  ===============
+u_bank0    487.6, 26.7      438.5, 62.4      590.1, 69.1      387.0, 76.4
+u_bank1    433.0, 35.5      437.5, 83.6      591.1, 58.0      364.8, 81.0
+u_bank2    526.4, 26.9      442.0, 67.5      597.6, 87.8      293.2, 73.3
+u_bank3    478.5, 37.2      439.7, 61.2      632.3, 59.2      363.2, 90.0
+=========  ===============  ===============  ===============  ===============
+
+The four placements differ by at most 94 ps of setup in any group. The
+tightest setup is the return bus of ``u_bank2`` (``rsp_data[62]`` to the
+top's return register), and the tightest hold is the delta bus of
+``u_bank0`` and ``u_bank2`` (``delta_data[11]``). The mean clock arrival
+at each bank's registers lies 9.3 to 19.1 ps after that at the top's
+registers at SS, and 11.9 to 20.4 ps at FF. Section 13.1 allows about
+20 ps for this residual.
+
+14.3 Row forwarding loop
+------------------------
+
+The loop runs from each slot's sum register through the forwarding select
+into its current-row register, and from there through the 56-bit add
+back into the sum register. Both legs are one cycle, and 12,706 cells
+lie on them, the 2,080 registers included. Their slack in the bank of run 32 is listed below.
+
+=======================  ==============  =============
+Leg                      Setup at SS     Hold at FF
+=======================  ==============  =============
+sum to current row       510.1 ps        16.5 ps
+current row to sum       267.4 ps        16.4 ps
+=======================  ==============  =============
+
+The loop closes with LVT cells alone. None of its cells is SLVT. The bank
+holds 21 SLVT cells (0.08% of 27,892), all of them load cells that the
+tree builder added, where the cap allows 6,973. The bank's worst setup
+path (12.6 ps) is the register read from the request slot to
+``rsp_data``, outside the loop.
+
+14.4 Clock tree in idle
+-----------------------
+
+Every SRAM clock pin has its own clock gate, so the tree reaches the
+twenty macros only through gates that stay closed while a macro has no
+access. The free-running trunk, the clock gates and the flops on the free
+branch still run with every stream idle. The standard-cell power of the
+bank of run 32 at TT (``make targets-power-bank``) is listed below.
+
+==================  ==============  ===========
+Group               Workload (mW)   Idle (mW)
+==================  ==============  ===========
+clock               0.800           0.231
+sequential          1.167           0.049
+combinational       0.501           0.028
+standard cells      2.468           0.308
+==================  ==============  ===========
+
+The clock group is 75% of the bank's idle power and 9.4% of its workload
+power, so the tree alone takes 9.4 points of the 15% allowed. The bank
+meets the target at 12.5%.
+
+At the top, ``make targets-power-engine`` measures the routed netlist
+of run 35 with sign-off's power check over the bench's idle and workload
+windows. The figures at TT are listed below, the banks counted as four
+copies of the bank's own figures.
+
+==========================  ==============  ===========  ===========
+Part                        Workload (mW)   Idle (mW)    Idle share
+==========================  ==============  ===========  ===========
+top alone                   10.036          3.683        36.7%
+top, clock nets             -               1.716        -
+engine (top and 4 banks)    19.908          4.915        24.7%
+engine, clock nets          -               2.640        -
+==========================  ==============  ===========  ===========
+
+The clock nets alone draw 13.3% of the engine's workload power with
+every stream idle, so the tree to the twenty macros and the top's free
+branch leave 1.7 points of the 15% for every other cell. The engine
+misses the target. Of the top's idle power, the delay chains of the tree
+builder take 0.452 mW, the input buffers and hold buffers on the status
+data paths 0.825 mW (the bench drives random data on idle status pins),
+and the top's ungated control registers 0.894 mW.
+
+14.5 Planned size
+-----------------
+
+The first synthesis of the top gave 30,648 cells, 80% over the estimate
+of 17,000. The combiners took 22,584 of them. Their 128 slot accumulators
+(32 in each combiner, for 16 class, 8 priority and 8 queue slots) took
+13,824 cells, which is about the whole difference. Each holds a 4-bit
+frame and a 14-bit octet accumulator, a copy of both in the output
+buffer, and its own clock gate. The top of run 35 synthesizes to 34,656
+cells, of which 29,636 are logic cells without buffers and ties. The
+top is therefore planned at 35,000 cells, and both levels together at
+4 x 24,000 + 35,000 = 131,000 cells at synthesis.
+
+The routed layouts hold 4 x 27,892 + 42,741 = 154,309 standard cells and
+20 SRAMs, 37% over the 113,000 cells of the requirements. The clock
+trees, hold buffers and repair buffers add 20% to the bank and 23% to the
+top over their synthesized 23,188 and 34,656 cells.

@@ -1,0 +1,322 @@
+.. ======================================================================
+.. integration.rst              Integration notes for both levels
+.. ======================================================================
+
+=====================================
+Zincite-MIB Integration Notes
+=====================================
+
+1 Design
+========
+
+Zincite-MIB is the port MIB statistics engine of a 12.8 Tb/s Ethernet
+switch, in ASAP7 at 1.0 GHz. The top level ``mib_engine`` is a square die
+of 303.6 x 303.6 um. It holds the intake FIFOs, combiners, crossbar and
+register port in a spine from west to east, and four instances of the
+hardened partition ``mib_bank`` (145.8 x 129.6 um), one in each quadrant.
+The functions, ports and registers are given in the Zincite-MIB Engine
+Interface, and the floorplan in the Zincite-MIB Statistics Engine
+specification, section 11.
+
+1.1 Views
+---------
+
+``make handoff`` builds the views of both levels from their routed
+databases into build/handoff/mib_bank/ and build/handoff/mib_engine/.
+Each folder holds a manifest that names every file with the run and the
+commit that made it. The views are listed below.
+
+====================  ===================================  ===================================
+View                  mib_bank                             mib_engine
+====================  ===================================  ===================================
+GDS                   routed layout                        routed layout, banks included
+LEF                   abstract, pins and supply straps     abstract, pins and supply straps
+                      on M5                                on M9
+Liberty               SS, TT and FF timing models, the     SS, TT and FF timing models
+                      ones that the top's flow and
+                      sign-off read
+Verilog netlist       with and without physical cells      with and without physical cells
+SPEF                  one RC corner                        one RC corner
+SDC                   ``func`` and ``shift``, one          ``func`` and ``shift``, one
+                      self-contained file each             self-contained file each
+====================  ===================================  ===================================
+
+The kit's extraction rules hold one RC corner, so every corner reads the
+same SPEF. Views that rest on the SRAM models are marked as estimates in
+their headers and in the manifest (section 8).
+
+1.2 Corners
+-----------
+
+The corners of the views are listed below. Sign-off times both modes at
+all three corners with 5% OCV on cells and nets. Setup binds at SS and
+hold at FF.
+
+======  ========  ===========  =================================
+Corner  Supply    Temperature  Used for
+======  ========  ===========  =================================
+SS      0.63 V    100 C        setup, clock tree, port budgets
+TT      0.70 V    25 C         power, clock-pin slew
+FF      0.77 V    0 C          hold
+======  ========  ===========  =================================
+
+2 Clocks
+========
+
+2.1 Clocks and modes
+--------------------
+
+The clocks are listed below. The two clocks are asynchronous. In the
+shift mode both run at 10 ns on the same trees, and ``scan_en`` opens
+every clock gate.
+
+============  ===========  ===========  ================================
+Clock         ``func``     ``shift``    Pin
+============  ===========  ===========  ================================
+``clk``       1.0 ns       10 ns        south edge, and ``clk`` of each
+                                        bank at the inner end of its
+                                        pin edge
+``mgmt_clk``  4.0 ns       10 ns        south edge, top only
+============  ===========  ===========  ================================
+
+2.2 Insertion delay and skew
+----------------------------
+
+The arrival of ``clk`` at the register clock pins is listed below, as the
+mean, the earliest and the latest over the registers of each level. SRAM
+clock pins and clock gates are left out. The bank alone is timed from its
+own ``clk`` pin (run 32). The top and the banks in place are timed flat
+from the die pin, with the routed bank of run 32 at every instance of the
+routed top of run 35.
+
+==================  =======  ==============  ==============  ==============
+Registers           Corner   Mean (ps)       Range (ps)      Spread (ps)
+==================  =======  ==============  ==============  ==============
+bank alone          SS       281.0           266.6 to 319.4  52.7
+bank alone          TT       205.1           194.4 to 230.9  36.5
+bank alone          FF       163.9           155.2 to 182.2  27.1
+top, own registers  SS       430.8           381.5 to 518.3  136.7
+top, own registers  TT       321.4           285.1 to 378.3  93.3
+top, own registers  FF       261.0           232.3 to 301.0  68.7
+banks in place      SS       440.1 to 449.9  425.7 to 488.2  52.8
+banks in place      TT       331.7 to 340.7  321.0 to 366.5  36.5
+banks in place      FF       272.9 to 281.4  264.1 to 299.8  27.2
+==================  =======  ==============  ==============  ==============
+
+``mgmt_clk`` reaches the 77 registers of the management side with a mean
+of 214.6 ps at SS, 156.7 ps at TT and 126.7 ps at FF (run 35).
+
+2.3 Balancing the top to the banks
+----------------------------------
+
+The trunk of ``clk`` runs from the south pin up the south channel to one
+root buffer at the die centre. The root drives the four bank ``clk`` pins,
+which lie about 23 um from it, and the top's own tree. The flow then adds
+delay buffers in front of the earlier side, one at a time, until the mean
+arrival at the bank registers meets that at the top's registers at SS.
+The bank side is taken as the arrival at the bank pin plus the insertion
+delay of the bank's SS timing view. In run 35 three buffers were added.
+
+In the routed layout the mean arrival at each bank's registers lies 9.3
+to 19.1 ps after that at the top's registers at SS, and 11.9 to 20.4 ps
+at FF. A new bank view with a different insertion delay needs the top's
+clock tree to be rebuilt.
+
+3 Resets
+========
+
+Each clock has its own asynchronous active-low reset input at the top,
+``rst_n`` and ``mgmt_rst_n``. Each is synchronized in two stages in its own
+domain and applied synchronously. The minimum lengths and the release
+sequence are given in the Zincite-MIB Engine Interface, section 4. They
+are listed below with the bank's own reset.
+
+=================  ==========  =========================  ====================================
+Reset              Level       Minimum low time           Note
+=================  ==========  =========================  ====================================
+``rst_n``          mib_engine  4 ``clk`` cycles           ready rises 70 edges after release
+``mgmt_rst_n``     mib_engine  8 ``mgmt_clk`` cycles      outlasts a core access in flight
+``rst_n``          mib_bank    4 ``clk`` cycles           synchronous, from the top's core
+                                                          reset register
+=================  ==========  =========================  ====================================
+
+The bank's ``rst_n`` is timed as a hop input. The bank registers it once
+and applies it synchronously. After its release the bank sweeps its 64
+rows and then returns three credits.
+
+4 Port budgets
+==============
+
+Port delays of both levels count from the register nearest the mean clock
+arrival at that level's own registers. Minimum delays are zero. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+The derivation of the budgets, and their measured margins at each bank
+placement, are given in the specification, section 13.
+
+4.1 mib_bank
+------------
+
+The budgets of the partition are listed below.
+
+=======================================================  ===========  ========  =========
+Ports                                                    Constraint   ``func``  ``shift``
+=======================================================  ===========  ========  =========
+``delta_valid``, ``delta_row``, ``delta_data``           input        570 ps    2.0 ns
+``req_valid``, ``req_clear``, ``req_row``, ``req_slot``  input        570 ps    2.0 ns
+``rst_n``                                                input        570 ps    2.0 ns
+``delta_credit``, ``rsp_valid``, ``rsp_data``            output       570 ps    2.0 ns
+``scan_en``, ``scan_in``                                 input        570 ps    2.0 ns
+``scan_out``                                             output       570 ps    2.0 ns
+=======================================================  ===========  ========  =========
+
+4.2 mib_engine
+--------------
+
+The budgets of the top are listed below. Every port is timed in both
+modes, and only the scan ports change their delay with the mode.
+
+=========================================  ===========  ========  =========
+Ports                                      Constraint   Clock     Delay
+=========================================  ===========  ========  =========
+``*_status_valid``, ``*_status_data``      input        clk       500 ps
+``*_status_ready``                         output       clk       550 ps
+``reg_req``, ``reg_clear``, ``reg_addr``   input        mgmt_clk  1.6 ns
+``reg_ack``, ``reg_rdata``, ``reg_error``  output       mgmt_clk  1.6 ns
+``scan_en``, ``scan_in[18:0]``             input        clk       2.0 ns in
+                                                                  ``shift``,
+                                                                  200 ps in
+                                                                  ``func``
+``scan_out[18:0]``                         output       clk       as above
+``scan_in[19]``, ``scan_out[19]``          both         mgmt_clk  as above
+=========================================  ===========  ========  =========
+
+Both reset inputs are bounded to 1.0 ns from their pins, and the
+crossings between the clocks to one core period, all without a hold
+check. These are the top's only timing exceptions, and the bank has
+none.
+
+5 Pin orders
+============
+
+The pin order of each edge is generated from the routed databases by the
+hand-off flow and listed below.
+
+.. Pin-order tables of mib_bank and mib_engine go here, from the hand-off flow.
+
+6 Power grid
+============
+
+6.1 Straps and layers
+---------------------
+
+The grid of each level is listed below.
+
+==========  ======  ==================================  =================================
+Level       Layer   Straps                              Role
+==========  ======  ==================================  =================================
+mib_bank    M1, M2  rails of 18 nm on the cell rows     cell supply
+mib_bank    M5      0.12 um, pairs 5.4 um apart,        supply pins of the partition,
+                    full height                         dropped onto the SRAMs' M4 bars
+mib_engine  M1, M2  rails of 18 nm on the cell rows     cell supply in the spine and
+                                                        channels
+mib_engine  M6      0.544 um, pairs 10.8 um apart,      over the banks only, onto their
+                    over each bank                      M5 straps
+mib_engine  M7      0.544 um, pairs 10.8 um apart       onto the spine's rails, and 4 um
+                                                        apart over each FIFO
+mib_engine  M8, M9  2.0 um, pairs 6.4 um apart          mesh under the bumps, supply pins
+                                                        on M9
+==========  ======  ==================================  =================================
+
+The bank's M5 straps run the full height of the partition, so the top
+reaches them from M6 anywhere over a bank. The V6 arrays of the top's
+M2 to M7 stacks are respaced to 46 nm after the grid is built, to meet
+the deck's via spacing.
+
+6.2 Bumps
+---------
+
+The top's static drop analysis assumes bumps of 16 um on a 50 um grid for
+each rail, centred on the die, with the VSS grid offset from the VDD grid
+by half a pitch. A bump feeds every M9 strap of its rail under its pad at
+points 2 um apart. The top's sign-off configuration holds 36 VDD bumps
+with 864 feed points and 49 VSS bumps with 990, which
+scripts/targets/bump_sources.tcl generates from the grid.
+
+6.3 Static drop
+---------------
+
+The 2% limit per rail is shared between the levels, since their drops
+add. The shares and the measured drops are listed below. The bank's
+analysis takes 3 mW for each of its SRAMs and the top's 1 mW for each
+FIFO SRAM, both estimates.
+
+==========  =====  ===============================  ====  ===================
+Level       Share  Measured                         Run   Fed from
+==========  =====  ===============================  ====  ===================
+mib_bank    0.4%   0.12%                            32    its M5 supply pins
+mib_engine  1.6%   1.31% on VDD, 1.29% on VSS       35    the bumps
+==========  =====  ===============================  ====  ===================
+
+7 Scan
+======
+
+Every flip-flop is a scan flip-flop, and the chains are stitched after
+placement. ``scan_en`` is high for shift and drives the test enable of
+every clock gate. Both clocks shift at 10 ns. The chains are listed
+below.
+
+==========  ============  ==========  ==========  ======================================
+Level       Chains        Clock       Flops each  Route
+==========  ============  ==========  ==========  ======================================
+mib_bank    0 to 3        clk         782         one strip each, both ends on the pin
+                                                  edge
+mib_engine  0 to 15       clk         782         bank k, chain j at top chain 4k + j
+mib_engine  16 to 18      clk         2,386       one strip of the spine each
+mib_engine  19            mgmt_clk    77          management side of the register port
+==========  ============  ==========  ==========  ======================================
+
+The scan flip-flop of the kit has an inverting output only, so the data
+inverts at every flop of a chain. No chain mixes clocks, and no chain ends
+on the first stage of a synchronizer. Sign-off checks equivalence with
+``scan_en`` held low, since the scan ports are added at layout.
+
+8 Macros
+========
+
+The macros are listed below. The SRAMs have typical-only models. Their
+timing arcs carry a derate of 10% each way at every corner, and their
+power is an estimate. Every figure that rests on them is an estimate.
+
+=====================  ==========  =====  ==============  ===========================
+Macro                  Level       Count  Size (um)       Model
+=====================  ==========  =====  ==============  ===========================
+``fakeram7_64x256``    mib_bank    4      33.25 x 46.8    single-port 64 x 256, TT
+                                                          only, estimate
+``fakeregfile_64x64``  mib_engine  4      8.36 x 28.0     two-port 64 x 64, TT only,
+                                                          estimate
+``mib_bank``           mib_engine  4      145.8 x 129.6   own views at SS, TT and FF
+=====================  ==========  =====  ==============  ===========================
+
+Every SRAM clock pin is driven by its own clock gate placed beside the
+macro.
+
+9 Sign-off state
+================
+
+The state of each level is listed below.
+
+==========  ==================  ====  =============================================
+Level       Verdict             Run   Open
+==========  ==================  ====  =============================================
+mib_bank    SIGNOFF PASS        32    none
+mib_engine  not signed off      35    setup -4.4 ps at SS on the top's own paths,
+                                      clock-pin slew 86.3 ps at TT (limit 60),
+                                      port-register skew 66.6 ps at SS (limit 50),
+                                      18 pins over the slew limit, idle power not
+                                      measured
+==========  ==================  ====  =============================================
+
+Both levels were rebuilt from a clean checkout with ``make signoff``. Flat
+timing across both levels meets hold and misses setup by the same 4.4 ps
+on the top's own paths. Every hop into and out of the banks meets setup
+and hold. signoff/pending lists each open item with its figure.
