@@ -9,6 +9,7 @@ JOBS    ?= 8
 include flow/flow.mk
 include scripts/targets/targets.mk
 include scripts/handoff/risks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Model and test cases

@@ -112,12 +112,12 @@ R15  ``tx_status_valid[1]`` feeds the clock  serious   Open. Clock the input gat
      HB4 cells (170 ps) on the shared                  ``rx_status_valid[5]`` misses
      valid wire, leaving the gate +37.8 ps             setup by 1.1 ps at SS.
      of setup, and one more would break it.
-R16  Flat timing takes the port budgets'     serious   Open. The flat check must take      flat timing on run 29
-     reference from the mean of the top's              its reference from the top's own    giving +37.8 ps on that
-     and the banks' registers together,                registers and hold the top-to-bank  path
-     51 ps later than the sign-off's, so               mean difference to 20 ps.
-     ``tx_status_valid[1]`` reads -13.0 ps
-     there and +37.8 ps at sign-off.
+R16  Flat timing takes the port budgets'     serious   Fixed. The flat check takes its     flat timing on run 35
+     reference from the mean of the top's              reference from the top's own        (banks 9.3 to 19.1 ps
+     and the banks' registers together,                registers. The banks are balanced   after the top's mean at
+     51 ps later than the sign-off's, so               to the top on views that now carry  SS); the tree stage of
+     ``tx_status_valid[1]`` reads -13.0 ps             wire delay, with a choice of delay  run 36 (+4.1 ps)
+     there and +37.8 ps at sign-off.                   cells for the last stage.
 R17  The specification's pin plan (two-      minor     Section 11.2 now gives the          pin checks of the flow,
      track spacing, pins over the banks'               script's sites and the M7 wires     sign-off placement and
      side edges, all south pins in the                 that cross the south banks.         routing

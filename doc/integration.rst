@@ -198,10 +198,58 @@ none.
 5 Pin orders
 ============
 
-The pin order of each edge is generated from the routed databases by the
-hand-off flow and listed below.
+``make handoff`` writes the pin order of each level from its routed
+database to build/handoff/LEVEL/LEVEL.pins.tsv, one row per pin with its
+edge, order, direction, layer and position, and a summary by edge and
+interface to LEVEL.pin_summary.tsv. Positions are pin centres in um from
+the south-west corner, along x on the north and south edges and along y
+on the east and west edges. The tables below are of runs 32 and 35.
 
-.. Pin-order tables of mib_bank and mib_engine go here, from the hand-off flow.
+5.1 mib_engine
+--------------
+
+The pins of the top are listed below by edge, in order from the
+south-west corner. The north edge holds no signal pins.
+
+=====  =====  ==============================================  =====  ==========  =================
+Edge   Order  Ports                                           Pins   Layers      Position (um)
+=====  =====  ==============================================  =====  ==========  =================
+W      1      rx_status port 7: ready[7], data[383:336],      50     M4, M6      131.600-136.524
+              valid[7]
+W      51     rx_status ports 6 to 1, 50 pins each, as above  300    M4, M6      136.592-166.908
+W      351    rx_status port 0                                50     M4, M6      166.928-171.920
+E      1      tx_status ports 7 to 0, as on the west edge     400    M4, M6      131.600-171.920
+S      1      scan_in[19] to scan_in[0]                       20     M7          131.856-141.072
+S      21     reg_addr[11] to reg_addr[0]                     12     M7          141.584-146.960
+S      33     reg_clear, reg_req, scan_en, mgmt_rst_n         4      M5          147.132-147.564
+S      37     mgmt_clk, clk                                   2      M7          147.728, 147.984
+S      39     rst_n, reg_ack                                  2      M5          148.140, 148.284
+S      41     reg_error                                       1      M7          148.496
+S      42     reg_rdata[0] to reg_rdata[55]                   56     M5, M7      148.716-161.552
+S      98     scan_out[0] to scan_out[19]                     20     M7          162.064-171.536
+=====  =====  ==============================================  =====  ==========  =================
+
+Each status port takes about 5 um of its edge. Within a port, ready
+comes first and valid last, with the data bits in ascending order.
+
+5.2 mib_bank
+------------
+
+Every pin of the partition is on its south edge in its own R0 frame. The
+top places the copies as R0, MY, MX and R180, so that this edge faces
+the spine in each. The pin placer interleaves the interfaces, so their
+spans overlap, as listed below.
+
+==========  =====  =============  ======  =================
+Interface   Pins   Direction      Layer   Position (um)
+==========  =====  =============  ======  =================
+delta_*     232    in, out        M5      72.972-103.020
+rsp_*       65     out            M5      92.172-102.636
+req_*       12     in             M5      93.996-102.828
+scan_*      9      in, out        M5      94.764-103.500
+rst_n       1      in             M5      97.356
+clk         1      in             M5      144.780
+==========  =====  =============  ======  =================
 
 6 Power grid
 ============
