@@ -30,8 +30,9 @@ commit that made it. The views are listed below.
 View                  mib_bank                             mib_engine
 ====================  ===================================  ===================================
 GDS                   routed layout                        routed layout, banks included
-LEF                   abstract, pins and supply straps     abstract, pins and supply straps
-                      on M5                                on M9
+LEF                   abstract, pins and supply straps     abstract, pins and supply shapes
+                      on M5                                on M1, M2, M6, M8 and M9 (the chip
+                                                           joins the M9 straps)
 Liberty               SS, TT and FF timing models, the     SS, TT and FF timing models
                       ones that the top's flow and
                       sign-off read
