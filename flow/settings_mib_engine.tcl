@@ -61,12 +61,12 @@ set balance_limit         12
 set route_adjustment      0.25
 set clock_rule_off        1
 set grt_setup_margin      10
-# Sign-off read the bank's worst hold 6.8 ps below the flow's estimate
-# after its ECO (run 25: +2.3 ps at FF on a scan input, the flow +9.1),
-# and flat timing reads a block's hold 4 to 6 ps worse than alone, so
-# the ECO repairs hold to 16 ps wherever any endpoint is under 12.
-set eco_hold_target       12
-set eco_hold_margin       16
+# The flow now reads sign-off's hold after routing, so the ECO mends
+# only endpoints that miss, to the margin of the earlier repairs. Asked
+# for 16 ps wherever one endpoint was under 12, run 36's ECO put 5,748
+# hold buffers on scan hops that were met.
+set eco_hold_target       0
+set eco_hold_margin       5
 set eco_route_rounds      4
 
 # Filler and decap of every Vt in use, so that each implant row is filled.
