@@ -382,6 +382,20 @@ if {[llength $held]} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------
+# The chains were stitched by place before the tree, so a shift hop could
+# run from an early leaf into a later one on another branch, which needs
+# hold cells at FF (173 of the 2,258 in run 35). The chains that the
+# settings list are stitched again now that the arrivals are known.
+if {[info exists scan_leaf_chains]} {
+  source flow/scan_stitch.tcl
+  reorder_chains_by_leaf $block $scan_leaf_chains $scan_chain_ends \
+    $scan_leaf_tolerance $scan_leaf_window $build/scan_chains.txt
+  estimate_parasitics -placement
+}
+
 report_clock_skew -setup
 report_clock_latency -clocks clk
 report_worst_slack -max

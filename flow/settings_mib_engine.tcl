@@ -27,6 +27,15 @@ set cts_setup_margin      20
 set clock_slew_limit      70
 set clock_leaf_length     40
 set clock_driver_rounds   3
+# After the tree, each chain runs from its latest leaf to its earliest.
+# A hop goes to a leaf with at most 5 ps of hold skew at SS where one is
+# left, and the hop itself has about 15 ps of hold slack at FF. The
+# flops at the chain ends are port registers and lie within 15 ps of the
+# mean.
+set scan_leaf_chains      {16 17 18 19}
+set scan_leaf_tolerance   5
+set scan_leaf_window      10
+set scan_chain_ends       15
 # Most of the top's flops sit on a scan chain whose QN to SI hop has 0
 # to 15 ps of hold slack at FF. A margin of 15 ps gave 4,616 such shift
 # paths a buffer, so the top repairs to 5 ps and the ECO mends the rest.
