@@ -83,7 +83,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # 86 ps of slew at TT in run 35 (limit 60). A leaf longer than the limit
 # is cut in two at the median of its sinks, and a second buffer of its
 # driver's size drives the far half. Each buffer goes to the centre of
-# its own half.
+# its own half. A limit of 40 um left five pins at 68 ps in run 36.
 proc half_centre {iterms} {
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
@@ -204,8 +204,8 @@ proc clock_tree_nets {} {
 proc next_size {master} {
   set ladders {
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
   }
   foreach ladder $ladders {
     set at [lsearch -exact $ladder $master]
@@ -380,6 +380,122 @@ if {[llength $held]} {
   detailed_placement -max_displacement $dpl_displacement
   global_connect
   estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Port register gates
+# ----------------------------------------------------------------------
+# Sign-off holds every register on a port path within 50 ps of their
+# mean arrival. The tree hangs the sixteen status input gates at
+# different depths, and in run 36 the registers behind intake 1's gates
+# of streams 2 and 3 came 49 to 52 ps after the mean at SS, while each
+# gate's own subtree spread by 2 ps. A gate whose port registers lie
+# later than the window is moved to the tree net nearby whose arrival
+# brings them nearest the mean.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach {direction from to} {INPUT isInputSignal isOutputSignal OUTPUT isOutputSignal isInputSignal} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq $direction && [$bterm getSigType] ni {CLOCK POWER GROUND} &&
+          [$bterm getName] ni {clk mgmt_clk scan_en}} { lappend nets [$bterm getNet] }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm $from]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other $to]} { lappend nets [$other getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc rise_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk]} { return "" }
+  return [expr {1e12 * [lindex [dict values [dict get $arrival clk]] 0]}]
+}
+
+# The clock gate above a register, through buffers only.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pull_in_port_gates {window reach} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  set times {}
+  foreach inst [port_registers] {
+    set time [rise_arrival "[$inst getName]/CLK"]
+    if {$time eq ""} continue
+    lappend times $time
+    set gate [gate_of $inst]
+    if {$gate ne ""} { dict lappend groups [$gate getName] $time }
+  }
+  if {![llength $times]} { fail_stage "no clock arrival at any port register" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set drivers {}
+  foreach net [clock_tree_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [list $net [$iterm getInst] [rise_arrival "[[$iterm getInst] getName]/Y"]]
+      }
+    }
+  }
+  set moved 0
+  dict for {name group} $groups {
+    set late [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
+    if {$late <= $window} continue
+    set gate [[ord::get_db_block] findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set want [expr {[rise_arrival "$name/CLK"] - $late}]
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach entry $drivers {
+      lassign $entry net driver time
+      if {$time eq "" || $net eq [$clock_pin getNet]} continue
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > [ord::microns_to_dbu $reach]} continue
+      if {$best eq "" || abs($time - $want) < abs([lindex $best 2] - $want)} { set best $entry }
+    }
+    if {$best eq ""} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    incr moved
+    puts [format "MIB-CLOCK %s: port registers %+.1f ps from the mean, moved to %s" $name $late [[lindex $best 0] getName]]
+  }
+  estimate_parasitics -placement
+  puts [format "MIB-CLOCK %d port register gates moved, mean %.1f ps at SS" $moved $mean]
+}
+if {$port_gate_window ne ""} {
+  pull_in_port_gates $port_gate_window $port_gate_reach
 }
 
 # ----------------------------------------------------------------------

@@ -29,6 +29,8 @@ set cts_setup_margin      20
 set clock_slew_limit      {}
 set clock_leaf_length     {}
 set clock_driver_rounds   0
+set port_gate_window      {}
+set port_gate_reach       {}
 set delay_chain_cell      BUFx6f_ASAP7_75t_L
 set hold_margin           15
 set hold_setup_margin     0

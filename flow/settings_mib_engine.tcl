@@ -25,8 +25,10 @@ set cts_cluster_diameter  20
 set cts_setup_margin      20
 # The top's free branch had five leaves at 80 to 93 ps at TT.
 set clock_slew_limit      70
-set clock_leaf_length     40
+set clock_leaf_length     30
 set clock_driver_rounds   3
+set port_gate_window      25
+set port_gate_reach       80
 # After the tree, each chain runs from its latest leaf to its earliest.
 # A hop goes to a leaf with at most 5 ps of hold skew at SS where one is
 # left, and the hop itself has about 15 ps of hold slack at FF. The
