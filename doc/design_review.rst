@@ -104,14 +104,15 @@ are listed below.
 ===  ======================================  ========  ==================================  ========================
 #    Failing case                            Severity  Fix or reason for none              Covered by
 ===  ======================================  ========  ==================================  ========================
-R15  ``tx_status_valid[1]`` feeds the clock  serious   Open. Clock the input gates and     sign-off setup and hold
-     gate of its input register, clocked               the ready registers from one port   on the status valid
-     95 ps before the port registers' mean,            branch at the mean, and give the    endpoints after the ECO,
-     and the ready register on another                 valid-to-gate path its own budget.  flat timing at SS
-     branch. Hold repair already put two               In run 35 the gate of
-     HB4 cells (170 ps) on the shared                  ``rx_status_valid[5]`` misses
-     valid wire, leaving the gate +37.8 ps             setup by 1.1 ps at SS.
-     of setup, and one more would break it.
+R15  ``tx_status_valid[1]`` feeds the clock  serious   Partly fixed. Hold repair keeps     sign-off setup on the
+     gate of its input register, clocked               40 ps of setup on every path it     status valid endpoints
+     95 ps before the port registers' mean,            delays, so no hold cell goes on     (met in run 36, +12.5 ps
+     and the ready register on another                 the shared valid wire. A status     worst at SS); port skew
+     branch. Hold repair already put two               input gate whose registers lie      at sign-off (62.3 ps in
+     HB4 cells (170 ps) on the shared                  over 25 ps after the port           run 36, open); the tree
+     valid wire, leaving the gate +37.8 ps             registers' mean is moved to an      stage of run 39 (-15.8
+     of setup, and one more would break it.            earlier tree net. One port branch   to +25.5 ps estimated)
+                                                       at the mean is not built.
 R16  Flat timing takes the port budgets'     serious   Fixed. The flat check takes its     flat timing on run 35
      reference from the mean of the top's              reference from the top's own        (banks 9.3 to 19.1 ps
      and the banks' registers together,                registers. The banks are balanced   after the top's mean at

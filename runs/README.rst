@@ -79,6 +79,9 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                                                                                            checkout
 35   mib_engine  routed, ECO, GDS,     -4.4      -25    +13.6   0         0       6,104    Sign-off of both levels from a clean
                  whole sign-off run                                                        checkout
+36   mib_engine  routed, ECO, GDS,     +12.5     0      +5.0    0         -       -        Closure of the top's timing and tree
+                 timing sign-off
+37   mib_bank    ECO, stopped          +11.7     0      +8.2    0         -       -        Closure of the top's timing and tree
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the

@@ -1,0 +1,148 @@
+.. ======================================================================
+.. engine_closure.rst           Closure of the top's timing and tree
+.. ======================================================================
+
+=====================================
+Closure of the top's timing and tree
+=====================================
+
+1 Starting point
+================
+
+Run 35 was routed and signed off with four open classes: setup -4.4 ps
+at SS, clock-pin slew 86.3 ps at TT, port-register skew 66.6 ps at SS
+and 18 pins over the 320 ps slew limit. Its flow had read +10.0 ps of
+setup after the ECO, because the flow's reports after extraction did not
+read the SPEF back (runs/flow_correlation.rst). Run 36 rebuilt the top
+from its floorplan with the fixes below, on the bank of run 32 with its
+timing views written again from the extracted bank.
+
+2 Fixes in run 36
+=================
+
+Each class was traced to its cause on the database of run 35 before
+the run.
+
+- Setup. The worst path (combiner 1 to crossbar output 1) launched at
+  458.9 ps and captured at 385.6 ps, so 73 ps of clock skew took most of
+  a ten-level path's margin. The ECO had stopped repairing at +10 ps by
+  its stale figures. With the SPEF read back, the ECO sees the real
+  miss and repairs it.
+- Clock-pin slew. Four leaves of the tree, 60 to 105 um long along the
+  spine's edges, carried the 70 pins over 60 ps. The tree stage now
+  cuts any leaf longer than 40 um in two, with a second buffer of the
+  same size at the centre of the far half (25 leaves in run 36), and
+  sizes up every tree driver whose loads see more than 70 ps at SS
+  (25 drivers in two rounds, 4 nets left at the largest size).
+- Slew. The scan chains are stitched after the electrical repair of
+  placement, so the wire from chain 16's last register to the
+  ``scan_out[16]`` buffer (442 ps at the tree stage) was never buffered.
+  ``repair_design`` now runs after the tree and at global route, and in
+  the ECO where any pin is over its limit.
+- Bank balance. With the new views a whole BUFx12f stage turned the
+  banks from 37 ps early into 32 ps late. Each stage now takes the
+  delay cell (BUFx12f, BUFx8 or BUFx6f) that leaves the two sides
+  nearest, and the trunk from the clock pin is repaired afterwards:
+  +4.1 ps in run 36.
+- Design review R15. Hold repair at the top keeps 40 ps of setup on
+  every path that it delays, so no hold cell goes on the valid wire that
+  a status input gate shares with its ready and held registers.
+
+3 ECO
+=====
+
+In run 35 the ECO locked every cell before its repairs, yet the
+legalisation moved 5,524 cells for 22 edits and 11,008 nets were routed
+again in three rounds. The cells are now locked after the repairs, and
+only the nets of edited cells lose their wires. The first ECO of run 36
+then asked hold repair for 16 ps wherever an endpoint was under 12 ps,
+as the bank's rule did, and put 5,748 hold buffers on scan hops that
+were met. It was stopped. With the flow reading sign-off's hold, the
+top's ECO now mends only endpoints that miss, to the 5 ps of the earlier
+repairs. The figures are listed below.
+
+=============================  ===============  ===============
+ECO                            Run 35           Run 36
+=============================  ===============  ===============
+setup before (flow, SS)        -0.6 ps, stale   -19.2 ps
+hold before (flow, FF)         -4.9 ps, stale   -4.2 ps
+pins over the slew limit       not read         69
+edits                          22               121
+locked cells moved             5,524            0
+nets routed again              11,008           253
+routing rounds                 3                1
+detailed route                 about 55 min     942 s
+setup after (flow)             +10.0 ps         +12.5 ps
+hold after (flow)              +14.2 ps         +5.0 ps
+setup at sign-off              -4.4 ps          +12.5 ps
+hold at sign-off               +13.6 ps         +5.0 ps
+=============================  ===============  ===============
+
+The router still runs its full passes on the whole top for a handful of
+nets, so a metal-only change costs about 15 minutes.
+
+4 Run 36 at sign-off
+====================
+
+The timing group of sign-off (``signoff run --only timing``) on run 36
+gave the results listed below.
+
+=======================  ===========================  ===============
+Item                     Run 36                       Limit
+=======================  ===========================  ===============
+setup at SS              +12.5 ps                     0
+hold at FF               +5.0 ps                      0
+slew, capacitance        met at SS and FF             Liberty, SDC
+clock-pin slew at TT     67.8 ps, 5 of 7,235 pins     60 ps
+port-register skew, SS   62.3 ps, 98 of 806           50 ps
+=======================  ===========================  ===============
+
+The clock-pin slew fell from 86.3 ps. The port registers over the
+window are the input registers of intake 1 streams 2 and 3, whose gated
+trees arrive 49 to 52 ps after the mean at SS, and two combiner slot
+registers at 60 ps. The sixteen status input gates hang at different
+depths of the tree, so their register groups spread from -25 to +52 ps
+around the mean while each gate's own subtree spreads by 2 ps.
+
+The project's check of the slew at every tree pin (``make
+targets-clock-slew-engine``) failed at SS: 210.8 ps at the input of the
+first ``mgmt_clk`` trunk buffer, and 74 of 9,811 tree pins over the
+flow's 70 ps. The trunk buffers of both clocks sit at the foot of the
+spine, 130 um from their pins, since the south channel between the banks
+has no rows. The other pins are leaf buffer inputs of the combiners'
+gated trees, behind gates already at their largest size.
+
+5 Hold cells
+============
+
+The top took 2,258 hold cells at its tree repair in run 35. Each was
+traced to the endpoints it serves, and they are classed below.
+
+==============================================  =====
+Endpoints served                                Cells
+==============================================  =====
+status inputs, data and valid (787 registers)   1,720
+scan inputs                                     2
+FIFO SRAM pins                                  181
+scan hops between clock leaves                  173
+return data out of the banks                    78
+other register to register                      104
+==============================================  =====
+
+The status inputs take two HB4 cells a bit. Their minimum input delay is
+0 ps from the register nearest the mean, and OpenSTA gives an input
+delay no reconvergence credit, so a register clocked at the reference
+still misses hold at FF by about 42 ps (40 ps of early and late spread
+on the tree, 10 ps of uncertainty and the hold time, less the input
+buffer). The locked port budget leaves this in place. Ordering the
+chains by clock leaf after the tree removes the scan hop class: on run
+35's placement the count fell from 2,374 to 2,209 (scan hops 203 to 25)
+with setup unchanged.
+
+6 Open
+======
+
+The top's idle power is 36.7% of its workload power and the engine's
+24.7% (runs/engine_idle_power.rst). The status data paths and their
+hold cells draw 1.035 mW of the top's 3.683 mW at idle under the bench's
+random idle data, the tree 1.716 mW.

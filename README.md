@@ -87,19 +87,34 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes on 15 cores): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (about 20 minutes on 15 cores): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
 | `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each level on its own with `--record` (runs/signoff.csv), then the project's own target checks; fails if any part fails (hours; run it with `-j2`, so that the bank's sign-off runs beside the top's flow) |
-| `make targets` | the project's own checks: SLVT share, utilization, channels, idle power and read latency, scan shift, flat timing |
+| `make targets` | the project's own checks: SLVT share, utilization, channels, idle power and read latency, scan shift, slew at every clock tree pin, flat timing |
+| `make handoff` | the hand-off views of both levels (below), from the final databases |
+| `make handoff-risks` | the figures of the four known risks and of the port budgets at each bank placement |
 | `make cases` | regenerates tests/cases/ from the reference model |
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration receives into
+build/handoff/mib_bank/ and build/handoff/mib_engine/, each folder with a
+MANIFEST that names every file with the run and commit that made it:
+GDS, LEF abstract, Liberty at SS, TT and FF, the final netlist with and
+without physical cells, SPEF (the kit has one extraction corner), the SDC
+of modes `func` and `shift` as one self-contained file each, and the pin
+order. The bank's LEF and Liberty are the views that the top's flow and
+sign-off read. Arcs and power of the SRAMs rest on the kit's typical-only
+models and are marked as estimates in each view. doc/integration.rst
+gives the integration notes.
 
 ## Contents
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog of both levels |
 | tb/ | testbench, SRAM models with bit-flip injection, four-state run |
 | model/ | reference model and case generator |
