@@ -82,6 +82,11 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 36   mib_engine  routed, ECO, GDS,     +12.5     0      +5.0    0         -       -        Closure of the top's timing and tree
                  timing sign-off
 37   mib_bank    ECO, stopped          +11.7     0      +8.2    0         -       -        Closure of the top's timing and tree
+38   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+38   mib_engine  routed, ECO, GDS,     +10.1     0      +4.6    0         0       5,532    Closure of the top's timing and tree
+                 whole sign-off run
+39   mib_engine  detailed route, out   +6.0      0      +2.7    0         -       -        Closure of the top's timing and tree
+                 of memory
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -97,14 +102,14 @@ routed and signed off" show.
 ===============
 
 The latest database of each level is listed below, both built by
-``make signoff`` from a clean checkout, with the figures of their whole
-sign-off runs.
+``make signoff`` from a clean checkout (run 38), with the figures of
+their whole sign-off runs.
 
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 Level        Stage                WNS (ps)  TNS     Hold    Cells    SLVT   Utilization
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.36% of the partition
-mib_engine   routed, ECO, GDS     -4.4      -25     +13.6   42,741   426    -
+mib_engine   routed, ECO, GDS     +10.1     0       +4.6    37,113   510    -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
 The pictures of both levels are in images/.

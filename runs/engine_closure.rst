@@ -139,10 +139,69 @@ chains by clock leaf after the tree removes the scan hop class: on run
 35's placement the count fell from 2,374 to 2,209 (scan hops 203 to 25)
 with setup unchanged.
 
-6 Open
+6 Run 38 from a clean checkout
+==============================
+
+Run 38 is ``make -j2 JOBS=6 signoff`` in a clean clone of 3fb0159,
+taking 13,021 s. Three later commits were pulled into the clone while it
+ran, each before the first stage that reads it: f91b583 (the top's ECO
+hold rule) before the top's floorplan, fab85e4 (the scan order by clock
+leaf) before the top's clock tree, and bd6b98a (signoff/pending only)
+before the top's sign-off. Nothing that the bank read changed, and the
+bank's figures equal run 32's. The results are listed below.
+
+=========================  ===========================  =============================
+Item                       mib_bank                     mib_engine
+=========================  ===========================  =============================
+verdict                    SIGNOFF PASS, 28 checks      SIGNOFF OPEN, 28 passed,
+                                                        clocks open
+setup at SS                +12.6 ps                     +10.1 ps
+hold at FF                 +14.7 ps                     +4.6 ps
+clock-pin slew at TT       34.4 ps                      64.8 ps, 4 pins over 60
+port-register skew, SS     38.3 ps                      56.5 ps, 96 of 806 over 50
+IR drop                    0.12%                        1.31%
+placed cells               27,892                       37,113 (42,741 in run 35)
+cell area                  3,806 um2                    5,532 um2
+die area                   18,895.7 um2                 92,173.0 um2
+=========================  ===========================  =============================
+
+The top's ECO found setup -3.0 ps, hold -3.2 ps and 16 pins over the
+slew limit, edited 100 cells, routed 205 nets again in one round (955 s)
+and left +10.1 ps and +4.6 ps, which sign-off read to 0.1 ps. The top's
+detailed route took 51.8 minutes and peaked at 43.5 GB, against 29.3 GB
+in run 36.
+
+The project's checks passed except two. Flat timing met in both modes at
+SS, TT and FF (setup at least +10.1 ps, hold at least +4.6 ps), as did
+the SLVT shares (0.08% and 1.37%), the bank's utilization (53.36%), the
+channels (11.976 um), the read latency (6 cycles) and the scan shift
+through all 4 and 20 chains. The slew at every clock tree pin of the top
+failed at every corner (130.6 ps at SS at the input of the first
+``mgmt_clk`` trunk buffer, 63 of 9,811 pins over 70 ps), and the idle
+power failed at 25.2% for the engine and 37.8% for the top alone.
+
+7 Run 39
+========
+
+Run 39 moved the port register gates that lie over 25 ps after the
+mean to earlier tree nets (seven gates, among them intake 0 and 1
+streams 2 and 3), cut leaves over 30 um (42), and let the tree drivers
+grow to ICGx5. At the tree stage the port registers lay from -15.8 to
++25.5 ps around their mean at SS (estimated), and global route gave
++6.0 ps of setup and +2.7 ps of hold. Its detailed route ran beside run
+38's sign-off and targets, with the lower priority, and was stopped by
+the kernel's out-of-memory killer twice, at 37.6 GB and 40.0 GB. It is
+not routed. The top's detailed route must run alone.
+
+8 Open
 ======
 
-The top's idle power is 36.7% of its workload power and the engine's
-24.7% (runs/engine_idle_power.rst). The status data paths and their
-hold cells draw 1.035 mW of the top's 3.683 mW at idle under the bench's
-random idle data, the tree 1.716 mW.
+The top's idle power is 37.8% of its workload power and the engine's
+25.2% in run 38 (36.7% and 24.7% in run 35, runs/engine_idle_power.rst).
+The status data paths and their hold cells draw 1.035 mW of the top's
+3.683 mW at idle in run 35 under the bench's random idle data, and the
+tree 1.716 mW. The clock trunks cross the south channel, which has no
+rows, so their first buffers sit 130 um from the clock pins; a buffer
+near each pin needs rows or a placement site in that channel, which is
+a floorplan change. The port register skew and the clock-pin slew at TT
+wait for a routed run of the changes of run 39.

@@ -191,3 +191,22 @@ not simulated, since the testbench is unchanged. The power runs read
 ``build/`` and not ``MIB_BUILD``, and the rule stops when the bank's own
 check fails, read latency included. SRAM power is left out at both
 levels, since it rests on estimates.
+
+8 Run 38
+========
+
+On the top of run 38, from a clean checkout, ``make targets-power-engine``
+gave the figures below (TT, the same windows).
+
+=====================  =========  =============  ==========
+Part                   Idle (mW)  Workload (mW)  Idle share
+=====================  =========  =============  ==========
+top alone              3.786      10.022         37.8%
+top, clock nets        1.806      3.238          -
+engine, top and banks  5.018      19.894         25.2%
+engine, clock nets     2.730      6.438          -
+=====================  =========  =============  ==========
+
+The top's clock nets drew 0.090 mW more at idle than in run 35, from the
+split leaves and the larger tree drivers. The target is missed at both
+levels of the count.
