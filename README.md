@@ -8,16 +8,19 @@ four hardened `mib_bank` partitions, one per quadrant, which add them to
 56-bit SEC-DED counters in SRAM. A register port on a 250 MHz management
 clock reads and clears the counters.
 
-<img src="runs/images/mib_engine_routed.png" width="280" alt="mib_engine routed (run 35): four banks around the routed spine, M4 to M7">
+<img src="runs/images/mib_engine_routed.png" width="280" alt="mib_engine routed (run 38): four banks around the routed spine, M4 to M7">
 
 The design is not signed off. The partition `mib_bank` is routed to GDS
-on its second outline and passes its whole sign-off run (`SIGNOFF PASS`,
-run 32, built by `make signoff` from a clean checkout). The top
-`mib_engine` is routed to GDS on the die that follows from that outline,
-through its ECO, and its whole sign-off run misses setup by 4.4 ps, the
-clock-pin slew and port-register skew limits, and the slew limit on 18
-pins (run 35); each is listed below and in signoff/pending. RTL is
-frozen (see below).
+and passes its whole sign-off run (`SIGNOFF PASS`, 28 checks, run 38).
+The top `mib_engine` is routed to GDS through its ECO, and its whole
+sign-off run passes every check but one (`SIGNOFF OPEN`, run 38): the
+clock-pin slew at TT (64.8 ps against 60) and the port-register skew at
+SS (56.5 ps against 50) are open. Setup, hold and slew are met at both
+levels and in flat timing across both. Among the project's own checks,
+the top misses the idle-power target (25.2% for the engine against 15%)
+and the flow's own limit on the slew at every clock tree pin. Run 38 is
+one `make signoff` from a clean checkout (runs/engine_closure.rst,
+section 6). RTL is frozen (see below).
 
 ## Targets and results
 
@@ -27,51 +30,58 @@ files made it, where the run was made from committed files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 32, `make signoff` from a clean checkout of 1cd0edc (bank stages as in fd6aa78) |
-| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | run 32 |
-| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | run 32 |
-| Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 32 |
-| Partition utilization | 53% | 53.36% of 145.8 x 129.6 um | make targets-utilization on run 32 |
-| mib_engine sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical (listed as open); ir, drc and record fail only because their pending rows from run 29 were still listed | run 35, `make signoff` from a clean checkout of fd6aa78 |
-| Setup at SS, mib_engine routed | 1.0 ns | -4.4 ps, 18 endpoints (combiner to crossbar, one combiner slot, one status input clock gate) | run 35 |
-| Hold at FF, mib_engine routed | 10 ps uncertainty | +13.6 ps | run 35 |
-| Flat timing across both levels | 0 ps | setup -4.4 ps at SS (the top's own paths, as at sign-off); hold +13.6 ps at FF; hops into the banks at least +26.7 ps of hold at FF and 433 ps of setup at SS | make targets-flat on run 35 |
-| Static IR drop, mib_engine | 1.6% | 1.31% (VDD), 1.29% (VSS), bump-fed | run 35 |
-| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 86.3 ps (70 of 7,235 pins over) | runs 32 and 35 |
-| Port-register skew at SS | 50 ps | mib_bank 38.3 ps, mib_engine 66.6 ps (44 of 805 over) | runs 32 and 35 |
-| DRC | no class beyond a stock block | 0 at both levels | runs 32 and 35 |
-| Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 32 |
-| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 42,741 routed | run 35 |
+| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 38, `make signoff` from a clean checkout of 3fb0159 (runs/engine_closure.rst, section 6) |
+| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | run 38 |
+| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | run 38 |
+| Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 38 |
+| Partition utilization | 53% | 53.36% of 145.8 x 129.6 um | make targets-utilization on run 38 |
+| Die area, mib_bank | 18,900 um2 | 18,895.7 um2 | run 38 |
+| mib_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, clocks open | run 38, the same `make signoff`, with f91b583, fab85e4 and bd6b98a pulled before the top's stages that read them |
+| Setup at SS, mib_engine routed | 1.0 ns | +10.1 ps | run 38 |
+| Hold at FF, mib_engine routed | 10 ps uncertainty | +4.6 ps | run 38 |
+| Slew, capacitance, fanout, both levels | Liberty and SDC | met at every corner | run 38 |
+| Flat timing across both levels | 0 ps | met in both modes at SS, TT and FF: setup at least +10.1 ps, hold at least +4.6 ps | make targets-flat on run 38 |
+| Static IR drop, mib_engine | 1.6% | 1.31% (VDD), 1.29% (VSS), bump-fed | run 38 |
+| Die area, mib_engine | 92,200 um2 | 92,173.0 um2 | run 38 |
+| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 64.8 ps (4 of 7,235 pins over) | run 38 |
+| Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 56.5 ps at SS (96 of 806 over), 35.8 ps at TT, 26.1 ps at FF | run 38 |
+| Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | mib_engine 130.6 ps at SS (63 of 9,811 pins over); mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 38 |
+| DRC | no class beyond a stock block | 0 at both levels | run 38 |
+| Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 38 |
+| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,113 routed | run 38 |
 | Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, both levels |
 | Stall cycles under the workload | 0 | 0 | bench workload, both levels |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | runs 32 and 35 |
-| Mutants caught, mib_bank | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 32 |
-| Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 35 |
-| Register read latency | 7 core cycles | 6 from every bank, 336 reads each, routed bank netlist | make targets-power-bank on run 32 |
-| Idle power, mib_bank | 15% of the workload's | 12.5% (idle 0.308 mW, workload 2.468 mW, TT) | make targets-power-bank on run 32 |
-| Idle power, mib_engine | 15% of the workload's | not measured: the netlist simulation does not build (Verilator fault) | make targets-power-engine on run 35 |
-| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.00% | make targets-slvt-* on runs 32 and 35 |
-| Plain channels | 12 um | 11.976 um | make targets-channels on run 35 |
-| Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on runs 32 and 35 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | run 38 |
+| Mutants caught, mib_bank | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 38 |
+| Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 38 |
+| Register read latency | 7 core cycles | 6 from every bank, 336 reads each, routed bank netlist | make targets-power-bank on run 38 |
+| Idle power, mib_bank | 15% of the workload's | 12.5% (idle 0.308 mW, workload 2.468 mW, TT) | make targets-power-bank on run 38 |
+| Idle power, mib_engine | 15% of the workload's | 25.2% for the engine (idle 5.018 mW, workload 19.894 mW, TT), 37.8% for the top alone | make targets-power-engine on run 38 |
+| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.37% | make targets-slvt-* on run 38 |
+| Plain channels | 12 um | 11.976 um | make targets-channels on run 38 |
+| Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on run 38 |
 
 SRAM-based figures rest on the kit's typical-only SRAM views and are
 estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design-review documents, the
-reference model and its generated cases, the RTL of both levels, the
-testbench and the four-state run, coverage and mutants at both levels,
-the constraints by mode, the bank from RTL to signed-off GDS and views,
-and the top from RTL to routed GDS through its ECO with a whole sign-off
-run, all rebuilt by `make signoff` from a clean checkout
-(runs/clean_checkout.rst), and flat timing.
+Closed: the specification, interface, design-review and integration
+documents, the reference model and its generated cases, the RTL of both
+levels, the testbench and the four-state run, coverage and mutants at
+both levels, the constraints by mode, the bank from RTL to signed-off
+GDS and views, the top from RTL to routed GDS through its ECO with a
+whole sign-off run in which setup, hold and slew are met, flat timing in
+both modes at every corner, and the hand-off views, all rebuilt by
+`make signoff` from a clean checkout (run 38).
 
-Open: the top's setup miss of 4.4 ps, its clock-pin slew and
-port-register skew, 18 pins over the slew limit, the status input clock
-gates of design review R15, and the top's idle power, which the netlist
-simulation cannot yet measure. signoff/pending lists each open item with
-its figure, and runs/mutants.rst the surviving mutants.
+Open: the top's clock-pin slew at TT and its port-register skew at SS
+(the changes of run 39 are not yet routed, since its detailed route ran
+out of memory beside run 38), the flow's own clock tree slew limit at
+the top (the clock trunks cross the south channel, which has no rows),
+and the idle power of the top and of the engine. Release 1.0 waits for
+these. signoff/pending lists each open item with its figure and cause,
+and runs/mutants.rst the surviving mutants.
 
 RTL freeze: the RTL is frozen at this commit. Later changes come as ECOs
 with a patch in eco/, and coverage is part of `make ci`.
