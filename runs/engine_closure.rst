@@ -205,3 +205,26 @@ rows, so their first buffers sit 130 um from the clock pins; a buffer
 near each pin needs rows or a placement site in that channel, which is
 a floorplan change. The port register skew and the clock-pin slew at TT
 wait for a routed run of the changes of run 39.
+
+9 Weaknesses
+============
+
+- Run 38 is one ``make signoff`` in one clone, but not of one commit:
+  three commits were pulled while it ran (section 6). A clean checkout
+  of the last of them would rebuild the top with the changes of run 39,
+  which are not yet routed.
+- After run 38's sign-off, a ``make handoff`` in its clone ran the
+  bank's finishing and view stages again, since their inputs looked
+  newer. The same scripts wrote them from the same database, but the
+  files that sign-off read were not kept for comparison.
+- The top's detailed route peaked at 43.5 GB in run 38 (29.3 GB in run
+  36) on a 47 GB machine. The cause is not known.
+- ``abstract.tcl`` and the report stages read the SDC before the SPEF,
+  so the register that the port budgets take as reference is chosen from
+  arrivals without wire delay. Sign-off chooses it from the extracted
+  layout.
+- The bank's SRAM clock gates (ICGx2) drive the macro clock pins at 158
+  to 160 ps of slew at SS; the bank sets no flow limit on clock paths,
+  and sign-off does not hold macro clock pins to its 60 ps.
+- An ECO that edits a handful of cells still costs a full pass of the
+  router over the top, about 15 minutes.
