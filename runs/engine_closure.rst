@@ -228,3 +228,31 @@ wait for a routed run of the changes of run 39.
   and sign-off does not hold macro clock pins to its 60 ps.
 - An ECO that edits a handful of cells still costs a full pass of the
   router over the top, about 15 minutes.
+
+10 Hand-off views of run 38
+===========================
+
+``make -j2 handoff HANDOFF_RUN_mib_bank=38 HANDOFF_RUN_mib_engine=38``
+in run 38's clone wrote every view of both levels in about six minutes.
+The views and their sizes are listed below.
+
+=====================  ============  ============
+View                   mib_bank      mib_engine
+=====================  ============  ============
+GDS                    41,790,540    107,986,178
+LEF                    72,432        173,618
+Liberty SS             220,018       576,864
+Liberty TT             219,661       576,583
+Liberty FF             219,535       576,467
+netlist                5,586,340     9,779,521
+netlist, physical      7,792,036     11,733,002
+SPEF                   45,832,704    67,822,596
+SDC func               156,636       448,665
+SDC shift              139,094       440,912
+pin order              11,737        38,127
+=====================  ============  ============
+
+Each folder's MANIFEST names the run, the design commit (fab85e4, the
+last change to the sources in that clone) and the commit of the view
+scripts (bd6b98a), and marks the views that rest on the typical-only
+SRAM models as estimates.
