@@ -86,9 +86,9 @@ Clock         ``func``     ``shift``    Pin
 The arrival of ``clk`` at the register clock pins is listed below, as the
 mean, the earliest and the latest over the registers of each level. SRAM
 clock pins and clock gates are left out. The bank alone is timed from its
-own ``clk`` pin (run 32). The top and the banks in place are timed flat
-from the die pin, with the routed bank of run 32 at every instance of the
-routed top of run 35.
+own ``clk`` pin. The top and the banks in place are timed flat from the
+die pin, with the routed bank at every instance of the routed top. All
+figures are of run 38.
 
 ==================  =======  ==============  ==============  ==============
 Registers           Corner   Mean (ps)       Range (ps)      Spread (ps)
@@ -96,16 +96,17 @@ Registers           Corner   Mean (ps)       Range (ps)      Spread (ps)
 bank alone          SS       281.0           266.6 to 319.4  52.7
 bank alone          TT       205.1           194.4 to 230.9  36.5
 bank alone          FF       163.9           155.2 to 182.2  27.1
-top, own registers  SS       430.8           381.5 to 518.3  136.7
-top, own registers  TT       321.4           285.1 to 378.3  93.3
-top, own registers  FF       261.0           232.3 to 301.0  68.7
-banks in place      SS       440.1 to 449.9  425.7 to 488.2  52.8
-banks in place      TT       331.7 to 340.7  321.0 to 366.5  36.5
-banks in place      FF       272.9 to 281.4  264.1 to 299.8  27.2
+top, own registers  SS       446.2           392.1 to 533.7  141.6
+top, own registers  TT       330.2           290.0 to 387.5  97.5
+top, own registers  FF       266.2           234.1 to 306.3  72.2
+banks in place      SS       399.8 to 404.2  385.4 to 442.5  52.8
+banks in place      TT       300.7 to 304.8  290.0 to 330.6  36.6
+banks in place      FF       247.0 to 250.9  238.2 to 269.3  27.2
 ==================  =======  ==============  ==============  ==============
 
-``mgmt_clk`` reaches the 77 registers of the management side with a mean
-of 214.6 ps at SS, 156.7 ps at TT and 126.7 ps at FF (run 35).
+``mgmt_clk`` reaches the 72 port registers of the management side with a
+mean of 205.4 ps at SS, 153.9 ps at TT and 127.1 ps at FF (run 38,
+sign-off's port register figures).
 
 2.3 Balancing the top to the banks
 ----------------------------------
@@ -113,15 +114,19 @@ of 214.6 ps at SS, 156.7 ps at TT and 126.7 ps at FF (run 35).
 The trunk of ``clk`` runs from the south pin up the south channel to one
 root buffer at the die centre. The root drives the four bank ``clk`` pins,
 which lie about 23 um from it, and the top's own tree. The flow then adds
-delay buffers in front of the earlier side, one at a time, until the mean
-arrival at the bank registers meets that at the top's registers at SS.
-The bank side is taken as the arrival at the bank pin plus the insertion
-delay of the bank's SS timing view. In run 35 three buffers were added.
+delay stages in front of the earlier side, one at a time, each of the
+cell (BUFx12f, BUFx8 or BUFx6f) that leaves the two sides nearest, until
+the mean arrival at the top's registers meets the bank side at SS. The
+bank side is taken as the arrival at the bank pin plus the greatest clock
+tree path of the bank's SS timing view. In run 38 two stages were added
+(+3.5 ps at the tree stage).
 
-In the routed layout the mean arrival at each bank's registers lies 9.3
-to 19.1 ps after that at the top's registers at SS, and 11.9 to 20.4 ps
-at FF. A new bank view with a different insertion delay needs the top's
-clock tree to be rebuilt.
+The greatest path ends at the bank's latest register, 38 ps after the
+mean of its registers at SS, so in the routed layout of run 38 the mean
+arrival at each bank's registers lies 42.0 to 46.4 ps before that at the
+top's registers at SS, and 15.3 to 19.2 ps before it at FF. Every hop
+still meets setup and hold (section 4). A new bank view with a different
+insertion delay needs the top's clock tree to be rebuilt.
 
 3 Resets
 ========

@@ -801,27 +801,27 @@ each hop is split at the bank pin, and the whole boundary net is charged
 to the top. An input then has to reach the bank between 0 and 570 ps after
 the bank's reference, and the top has to capture any output that leaves
 the bank by 400 ps. The top's margins against these budgets are listed
-below for the worst bit of each group, setup at SS and hold at FF (top
-run 35, bank run 32, scripts/handoff/risks_hop.tcl).
+below for the worst bit of each group, setup at SS and hold at FF (run
+38, both levels, scripts/handoff/risks_hop.tcl).
 
 =========  ===============  ===============  ===============  ===============
 Instance   Delta in (ps)    Request in (ps)  Credit out (ps)  Return out (ps)
            setup, hold      setup, hold      setup, hold      setup, hold
 =========  ===============  ===============  ===============  ===============
-u_bank0    387.3, 7.6       366.1, 38.3      392.9, 61.7      211.4, 66.7
-u_bank1    396.7, 15.2      364.6, 55.1      393.3, 50.5      184.7, 64.6
-u_bank2    444.0, 11.5      370.5, 41.5      410.7, 80.2      164.8, 56.7
-u_bank3    394.1, 21.6      367.6, 41.8      426.0, 54.2      186.2, 80.2
+u_bank0    364.6, 37.7      329.3, 65.1      489.7, 17.3      266.8, 9.4
+u_bank1    322.2, 45.5      326.8, 81.7      497.5, 5.3       230.1, 24.4
+u_bank2    351.0, 43.9      329.2, 78.8      479.6, 2.6       286.3, 4.7
+u_bank3    336.0, 54.7      324.9, 76.4      473.4, 7.7       255.7, 9.7
 =========  ===============  ===============  ===============  ===============
 
 Every margin is positive, so the budgets hold in all four placements. The
-smallest is the hold margin of the delta bus at ``u_bank0`` (7.6 ps at
-``delta_data[114]``). The bank's own share is closed by its sign-off
+smallest is the hold margin of the credit return at ``u_bank2`` (2.6 ps
+at ``delta_credit``). The bank's own share is closed by its sign-off
 against the same budgets. In the flat split that share of the return bus
-comes to -6.3 ps of hold at ``u_bank2`` and -5.8 ps at ``u_bank3``,
+comes to -2.2 ps of hold at ``u_bank2`` and -1.9 ps at ``u_bank3``,
 because OCV on the top's tree moves the early and late arrival of the
-bank's reference 40 ps apart at FF, against 25 ps in the bank alone. The
-top's margin covers it, and the whole hop holds by 73.3 and 90.0 ps.
+bank's reference 36 ps apart at FF, against 25 ps in the bank alone. The
+top's margin covers it, and the whole hop holds by 5.1 and 18.4 ps.
 
 The top's port budgets are listed below. The internal share of each is
 the period less the external delay and the 30 ps setup uncertainty.
@@ -922,8 +922,8 @@ control state, the ungated trunk of the tree and the clock gates.
 ==============
 
 The requirements name four risks of this floorplan. Each is answered
-below with figures from the routed layouts of the bank (run 32) and the
-top (run 35). The scripts ``risks_wires.tcl``, ``risks_hop.tcl`` and
+below with figures from the routed layouts of both levels in run 38
+(the bank's equal those of run 32). The scripts ``risks_wires.tcl``, ``risks_hop.tcl`` and
 ``risks_bank.tcl`` under scripts/handoff/ measure them (``make handoff-risks``).
 
 14.1 Buses from the spine
@@ -941,19 +941,19 @@ and layers are listed below.
 ========  =====  ===================  =========  =======  ===============================
 Instance  Bus    Longest bit (um)     Mean (um)  Buffers  Layers, share of length
 ========  =====  ===================  =========  =======  ===============================
-u_bank0   delta  108.1 (bit 112)      19.0       0        M2 to M6, 44% on M4
-u_bank0   rsp    105.0 (bit 24)       68.2       27       M2 to M7, 42% on M5
-u_bank1   delta  61.3 (bit 78)        10.5       0        M2 to M7, 49% on M3
-u_bank1   rsp    112.8 (bit 60)       70.4       0        M2 to M6, 47% on M5
-u_bank2   delta  58.3 (bit 152)       12.1       0        M2 to M7, 38% on M3
-u_bank2   rsp    63.1 (bit 35)        30.6       43       M2 to M6, 51% on M4
-u_bank3   delta  87.5 (bit 83)        13.6       0        M2 to M7, 41% on M3
-u_bank3   rsp    79.8 (bit 60)        33.5       22       M2 to M7, 48% on M4
+u_bank0   delta  78.3 (bit 128)       19.8       0        M2 to M6, 43% on M4
+u_bank0   rsp    102.0 (bit 48)       67.7       0        M2 to M7, 48% on M5
+u_bank1   delta  86.2 (bit 8)         11.5       0        M2 to M6, 47% on M3
+u_bank1   rsp    112.4 (bit 60)       70.5       0        M2 to M7, 43% on M5
+u_bank2   delta  87.2 (bit 152)       12.9       0        M2 to M6, 36% on M3
+u_bank2   rsp    62.4 (bit 24)        30.5       0        M2 to M7, 46% on M4
+u_bank3   delta  79.8 (bit 78)        14.5       0        M2 to M7, 43% on M3
+u_bank3   rsp    75.7 (bit 60)        33.0       0        M2 to M7, 51% on M4
 ========  =====  ===================  =========  =======  ===============================
 
 Every bit stays on the top's signal layers. The worst bit of each bus
-meets setup at SS by at least 293.2 ps and hold at FF by at least
-26.7 ps. The slack of each bank is given in section 14.2.
+meets setup at SS by at least 379.9 ps and hold at FF by at least
+5.1 ps. The slack of each bank is given in section 14.2.
 
 14.2 Crossbar hop
 -----------------
@@ -968,19 +968,22 @@ each group.
 Instance   Delta in (ps)    Request in (ps)  Credit out (ps)  Return out (ps)
            setup, hold      setup, hold      setup, hold      setup, hold
 =========  ===============  ===============  ===============  ===============
-u_bank0    487.6, 26.7      438.5, 62.4      590.1, 69.1      387.0, 76.4
-u_bank1    433.0, 35.5      437.5, 83.6      591.1, 58.0      364.8, 81.0
-u_bank2    526.4, 26.9      442.0, 67.5      597.6, 87.8      293.2, 73.3
-u_bank3    478.5, 37.2      439.7, 61.2      632.3, 59.2      363.2, 90.0
+u_bank0    434.0, 59.6      408.8, 115.0     692.6, 28.3      451.7, 16.1
+u_bank1    379.9, 66.8      406.8, 122.7     700.2, 16.2      419.2, 33.6
+u_bank2    467.1, 62.6      408.5, 117.5     676.2, 13.7      460.7, 5.1
+u_bank3    417.5, 73.7      404.6, 122.5     685.4, 16.5      439.1, 18.4
 =========  ===============  ===============  ===============  ===============
 
-The four placements differ by at most 94 ps of setup in any group. The
-tightest setup is the return bus of ``u_bank2`` (``rsp_data[62]`` to the
-top's return register), and the tightest hold is the delta bus of
-``u_bank0`` and ``u_bank2`` (``delta_data[11]``). The mean clock arrival
-at each bank's registers lies 9.3 to 19.1 ps after that at the top's
-registers at SS, and 11.9 to 20.4 ps at FF. Section 13.1 allows about
-20 ps for this residual.
+The four placements differ by at most 87 ps of setup in any group. The
+tightest setup is the delta bus of ``u_bank1`` (``delta_valid``), and
+the tightest hold is the return bus of ``u_bank2`` (``rsp_data[38]``).
+The mean clock arrival at each bank's registers lies 42.0 to 46.4 ps
+before that at the top's registers at SS (top 446.2 ps), and 15.3 to
+19.2 ps before it at FF. Section 13.1 allows about 20 ps for this
+residual, so at SS it is exceeded. The top's tree balances the bank
+pins to the greatest clock tree path of the bank's view, which ends at
+its latest register, 38 ps after the mean of its registers at SS (run
+35 read +9.3 to +19.1 ps, on views without wire delay).
 
 14.3 Row forwarding loop
 ------------------------
@@ -988,7 +991,7 @@ registers at SS, and 11.9 to 20.4 ps at FF. Section 13.1 allows about
 The loop runs from each slot's sum register through the forwarding select
 into its current-row register, and from there through the 56-bit add
 back into the sum register. Both legs are one cycle, and 12,706 cells
-lie on them, the 2,080 registers included. Their slack in the bank of run 32 is listed below.
+lie on them, the 2,080 registers included. Their slack in the bank of run 38 is listed below.
 
 =======================  ==============  =============
 Leg                      Setup at SS     Hold at FF
@@ -1010,7 +1013,7 @@ Every SRAM clock pin has its own clock gate, so the tree reaches the
 twenty macros only through gates that stay closed while a macro has no
 access. The free-running trunk, the clock gates and the flops on the free
 branch still run with every stream idle. The standard-cell power of the
-bank of run 32 at TT (``make targets-power-bank``) is listed below.
+bank of run 38 at TT (``make targets-power-bank``) is listed below.
 
 ==================  ==============  ===========
 Group               Workload (mW)   Idle (mW)
@@ -1026,26 +1029,27 @@ power, so the tree alone takes 9.4 points of the 15% allowed. The bank
 meets the target at 12.5%.
 
 At the top, ``make targets-power-engine`` measures the routed netlist
-of run 35 with sign-off's power check over the bench's idle and workload
+of run 38 with sign-off's power check over the bench's idle and workload
 windows. The figures at TT are listed below, the banks counted as four
 copies of the bank's own figures.
 
 ==========================  ==============  ===========  ===========
 Part                        Workload (mW)   Idle (mW)    Idle share
 ==========================  ==============  ===========  ===========
-top alone                   10.036          3.683        36.7%
-top, clock nets             -               1.716        -
-engine (top and 4 banks)    19.908          4.915        24.7%
-engine, clock nets          -               2.640        -
+top alone                   10.022          3.786        37.8%
+top, clock nets             3.238           1.806        -
+engine (top and 4 banks)    19.894          5.018        25.2%
+engine, clock nets          6.438           2.730        -
 ==========================  ==============  ===========  ===========
 
-The clock nets alone draw 13.3% of the engine's workload power with
+The clock nets alone draw 13.7% of the engine's workload power with
 every stream idle, so the tree to the twenty macros and the top's free
-branch leave 1.7 points of the 15% for every other cell. The engine
-misses the target. Of the top's idle power, the delay chains of the tree
-builder take 0.452 mW, the input buffers and hold buffers on the status
-data paths 0.825 mW (the bench drives random data on idle status pins),
-and the top's ungated control registers 0.894 mW.
+branch leave 1.3 points of the 15% for every other cell. The engine
+misses the target. Of the top's idle power, the input buffers and hold
+buffers on the status data paths take 0.848 mW (the bench drives random
+data on idle status pins), their registers 0.210 mW, and the top's
+ungated control registers 0.883 mW. In run 35 the delay chains of the
+tree builder took 0.452 mW of the clock nets' share.
 
 14.5 Planned size
 -----------------
@@ -1055,12 +1059,13 @@ of 17,000. The combiners took 22,584 of them. Their 128 slot accumulators
 (32 in each combiner, for 16 class, 8 priority and 8 queue slots) took
 13,824 cells, which is about the whole difference. Each holds a 4-bit
 frame and a 14-bit octet accumulator, a copy of both in the output
-buffer, and its own clock gate. The top of run 35 synthesizes to 34,656
+buffer, and its own clock gate. The top of run 38 synthesizes to 34,656
 cells, of which 29,636 are logic cells without buffers and ties. The
 top is therefore planned at 35,000 cells, and both levels together at
 4 x 24,000 + 35,000 = 131,000 cells at synthesis.
 
-The routed layouts hold 4 x 27,892 + 42,741 = 154,309 standard cells and
-20 SRAMs, 37% over the 113,000 cells of the requirements. The clock
-trees, hold buffers and repair buffers add 20% to the bank and 23% to the
-top over their synthesized 23,188 and 34,656 cells.
+The routed layouts of run 38 hold 4 x 27,892 + 37,113 = 148,681
+standard cells and 20 SRAMs, 32% over the 113,000 cells of the
+requirements. The clock trees, hold buffers and repair buffers add 20%
+to the bank and 7% to the top over their synthesized 23,188 and 34,656
+cells.
