@@ -113,12 +113,13 @@ R15  ``tx_status_valid[1]`` feeds the clock  serious   Partly fixed. Hold repair
      valid wire, leaving the gate +37.8 ps             registers' mean is moved to an      stage of run 39 (-15.8
      of setup, and one more would break it.            earlier tree net. One port branch   to +25.5 ps estimated)
                                                        at the mean is not built.
-R16  Flat timing takes the port budgets'     serious   Fixed. The flat check takes its     flat timing on run 35
-     reference from the mean of the top's              reference from the top's own        (banks 9.3 to 19.1 ps
-     and the banks' registers together,                registers. The banks are balanced   after the top's mean at
-     51 ps later than the sign-off's, so               to the top on views that now carry  SS); the tree stage of
-     ``tx_status_valid[1]`` reads -13.0 ps             wire delay, with a choice of delay  run 36 (+4.1 ps)
-     there and +37.8 ps at sign-off.                   cells for the last stage.
+R16  Flat timing takes the port budgets'     serious   Partly fixed. The flat check takes  flat timing on run 38
+     reference from the mean of the top's              its reference from the top's own    (banks 42.0 to 46.4 ps
+     and the banks' registers together,                registers. The top is balanced to   before the top's mean
+     51 ps later than the sign-off's, so               the banks on views that now carry   at SS, 15.3 to 19.2 ps
+     ``tx_status_valid[1]`` reads -13.0 ps             wire delay, but to their latest     at FF; every hop met)
+     there and +37.8 ps at sign-off.                   register, 38 ps after the mean, so
+                                                       the 20 ps is not yet held at SS.
 R17  The specification's pin plan (two-      minor     Section 11.2 now gives the          pin checks of the flow,
      track spacing, pins over the banks'               script's sites and the M7 wires     sign-off placement and
      side edges, all south pins in the                 that cross the south banks.         routing
