@@ -20,6 +20,15 @@ file mkdir $build/views
 write_timing_model -library_name mib_bank_$tag -cell_name mib_bank $build/views/mib_bank_$tag.lib.part
 file rename -force $build/views/mib_bank_$tag.lib.part $build/views/mib_bank_$tag.lib
 
+# The mean clock arrival at the bank's registers from its pin, which the
+# top balances its own registers to. The view gives only the least and
+# greatest clock tree paths.
+set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set times [lmap time [dict values $registers] {lindex $time 1}]
+set handle [open $build/views/mib_bank_$tag.latency w]
+puts $handle [format "%.1f" [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]]
+close $handle
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/mib_bank.lef
 }

@@ -258,20 +258,18 @@ if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
 # registers (pin arrival plus the insertion delay of its view) and the
 # top's registers meet at SS.
 
-# The view's least clock tree path ends at the bank's clock gates, and
-# its greatest at its latest register, so the greatest stands for the
-# bank's registers (their skew is about 20 ps at SS).
+# The view's greatest clock tree path ends at the bank's latest register,
+# 38 ps after the mean of its registers at SS, and the top balanced to it
+# put the banks' registers 42 to 46 ps before its own in run 38. The mean
+# that the view stage writes beside the view is taken instead.
 proc view_latency {view} {
-  set handle [open $view]
-  set latest ""
-  set after 0
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "*timing_type : max_clock_tree_path;*" $line]} { set after 1 }
-    if {$after && [regexp {values\("([-0-9.]+)"\)} $line -> latest]} break
-  }
+  set file [file rootname $view].latency
+  if {![file exists $file]} { fail_stage "no register latency beside $view" }
+  set handle [open $file]
+  set latency [string trim [read $handle]]
   close $handle
-  if {$latest eq ""} { fail_stage "$view gives no clock tree path" }
-  return $latest
+  if {![string is double -strict $latency]} { fail_stage "$file holds no latency" }
+  return $latency
 }
 
 proc block_offset {held latency} {
