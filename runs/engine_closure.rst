@@ -193,7 +193,20 @@ grow to ICGx5. At the tree stage the port registers lay from -15.8 to
 the kernel's out-of-memory killer twice, at 37.6 GB and 40.0 GB. It is
 not routed. The top's detailed route must run alone.
 
-8 Open
+8 Bank balance after run 38
+===========================
+
+Flat timing of run 38 put the banks' registers 42.0 to 46.4 ps before
+the top's at SS, against the 20 ps of design review R16, and 15.3 to
+19.2 ps before them at FF. The tree stage balanced the bank pins with
+the greatest clock tree path of the bank's view (298.9 ps at SS), which
+ends at the bank's latest register. The view stage now also writes the
+mean arrival at the bank's registers from its pin (253.2 ps at SS), and
+the tree stage balances to that. On run 36's placement the stage then
+ended with the banks +6.6 ps from the top, with one BUFx12f stage. This
+has not been routed.
+
+9 Open
 ======
 
 The top's idle power is 37.8% of its workload power and the engine's
@@ -206,8 +219,8 @@ near each pin needs rows or a placement site in that channel, which is
 a floorplan change. The port register skew and the clock-pin slew at TT
 wait for a routed run of the changes of run 39.
 
-9 Weaknesses
-============
+10 Weaknesses
+=============
 
 - Run 38 is one ``make signoff`` in one clone, but not of one commit:
   three commits were pulled while it ran (section 6). A clean checkout
@@ -229,7 +242,7 @@ wait for a routed run of the changes of run 39.
 - An ECO that edits a handful of cells still costs a full pass of the
   router over the top, about 15 minutes.
 
-10 Hand-off views of run 38
+11 Hand-off views of run 38
 ===========================
 
 ``make -j2 handoff HANDOFF_RUN_mib_bank=38 HANDOFF_RUN_mib_engine=38``
