@@ -79,7 +79,10 @@ Open: the top's clock-pin slew at TT and its port-register skew at SS
 (the changes of run 39 are not yet routed, since its detailed route ran
 out of memory beside run 38), the flow's own clock tree slew limit at
 the top (the clock trunks cross the south channel, which has no rows),
-and the idle power of the top and of the engine. Release 1.0 waits for
+the balance of the top to the banks (design review R16: the banks'
+registers lie 42 to 46 ps before the top's at SS; the flow now balances
+to their mean, not yet routed), and the idle power of the top and of the
+engine. Release 1.0 waits for
 these. signoff/pending lists each open item with its figure and cause,
 and runs/mutants.rst the surviving mutants.
 
