@@ -190,8 +190,10 @@ grow to ICGx5. At the tree stage the port registers lay from -15.8 to
 +25.5 ps around their mean at SS (estimated), and global route gave
 +6.0 ps of setup and +2.7 ps of hold. Its detailed route ran beside run
 38's sign-off and targets, with the lower priority, and was stopped by
-the kernel's out-of-memory killer twice, at 37.6 GB and 40.0 GB. It is
-not routed. The top's detailed route must run alone.
+the kernel's out-of-memory killer twice, at 37.6 GB and 40.0 GB. A
+third detailed route, alone, was still in its stubborn-tile passes with
+4 violations at about 38 GB after an hour. Run 39 is not routed. The
+top's detailed route must run alone.
 
 8 Bank balance after run 38
 ===========================
