@@ -5,6 +5,7 @@ source flow/checks.tcl
 read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/5_1_scan.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
+source flow/clock_tree.tcl
 read_constraints $root/constraints/$level.func.sdc
 set_dont_use $dont_use
 
@@ -84,11 +85,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # is cut in two at the median of its sinks, and a second buffer of its
 # driver's size drives the far half. Each buffer goes to the centre of
 # its own half. A limit of 40 um left five pins at 68 ps in run 36.
-proc half_centre {iterms} {
-  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
 
 proc split_wide_leaves {limit} {
   set block [ord::get_db_block]
@@ -111,8 +107,14 @@ proc split_wide_leaves {limit} {
     set near [lrange $ordered 0 [expr {$middle - 1}]]
     set far  [lrange $ordered $middle end]
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
-    set far_net [odb::dbNet_create $block [$net getName]_far]
+    set name [$driver getName]_far
+    set net_name [$net getName]_far
+    for {set n 1} {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr n} {
+      set name [$driver getName]_far$n
+      set net_name [$net getName]_far$n
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set far_net [odb::dbNet_create $block $net_name]
     $far_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $far_net
@@ -127,9 +129,12 @@ proc split_wide_leaves {limit} {
   }
   global_connect
   puts "MIB-CLOCK $split leaves longer than $limit um split in two"
+  return $split
 }
+# A half can still be longer than the limit (65 um of 130), so halves
+# are split again, three times at most.
 if {$clock_leaf_length ne ""} {
-  split_wide_leaves $clock_leaf_length
+  for {set pass 0} {$pass < 3 && [split_wide_leaves $clock_leaf_length]} {incr pass} {}
 }
 
 # The arrivals are judged from here on with the tree propagated.
@@ -172,81 +177,19 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 # Weak tree drivers
 # ----------------------------------------------------------------------
-# In run 35 the inputs of leaf buffers in the combiners' gated trees and
-# the root's own input read 70 to 119 ps of slew at TT, over the flow's
-# limit. Every driver in the tree whose loads see more than the limit
-# is moved one size up in its family, a few rounds at most.
-proc clock_tree_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk mgmt_clk}} { lappend nets [$bterm getNet] }
-  }
-  set seen [dict create]
-  set tree {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    lappend tree $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $tree
-}
-
-proc next_size {master} {
-  set ladders {
-    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  }
-  foreach ladder $ladders {
-    set at [lsearch -exact $ladder $master]
-    if {$at >= 0 && $at < [llength $ladder] - 1} { return [lindex $ladder [expr {$at + 1}]] }
-  }
-  return ""
-}
-
-proc strengthen_tree_drivers {limit rounds} {
+# Each driver in the tree whose loads see more than the limit is sized up
+# or, at the top of its ladder, given a twin (clock_tree.tcl).
+proc strengthen_on_placement {limit rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set sized 0
-    set over 0
-    foreach net [clock_tree_nets] {
-      set driver ""
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "NULL"} continue
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } else {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-      }
-      if {$worst <= $limit || $driver eq ""} continue
-      incr over
-      set bigger [next_size [[$driver getMaster] getName]]
-      if {$bigger eq ""} continue
-      $driver swapMaster [[ord::get_db] findMaster $bigger]
-      incr sized
-    }
-    puts "MIB-CLOCK round $round: $over tree nets over $limit ps, $sized drivers sized up"
-    if {!$sized} break
+    if {![strengthen_round $limit $round]} break
   }
-}
-if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
-  strengthen_tree_drivers $clock_slew_limit $clock_driver_rounds
-  detailed_placement -max_displacement $dpl_displacement
+  detailed_placement -max_displacement $::dpl_displacement
   global_connect
   estimate_parasitics -placement
+}
+if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
+  strengthen_on_placement $clock_build_slew $clock_driver_rounds
 }
 
 # ----------------------------------------------------------------------
@@ -314,18 +257,49 @@ if {[llength $held]} {
   set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
 
   set top_loads [$trunk getITerms]
-  set block_loads [dict keys [dict create {*}$held]]
   set root [odb::dbInst_create $block $root_master clk_root]
   $root setLocation $centre_x $centre_y
   $root setPlacementStatus PLACED
   set centre [odb::dbNet_create $block clk_centre]
   [$root findITerm A] connect $trunk
   [$root findITerm Y] connect $centre
-  foreach iterm [concat $top_loads $block_loads] {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  foreach iterm $top_loads {
+    $iterm disconnect
     $iterm connect $centre
   }
+
+  # One buffer beside each block's clock pin. In run 38 one balance
+  # stage drove the four pins (55 fF of pin load) over wires up to 44 um
+  # long, and the pins read 118 to 126 ps of slew at SS against the
+  # flow's 70 ps. The balance below moves these buffers' inputs.
+  set pin_master [[ord::get_db] findMaster $block_pin_buffer_cell]
+  set block_loads {}
+  set index 0
+  foreach {iterm net} $held {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$pin_master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$pin_master getHeight]) / 2}]
+    set driver [odb::dbInst_create $block $pin_master clk_block_$index]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block clk_block_net_$index]
+    $pin_net setSigType CLOCK
+    [$driver findITerm A] connect $centre
+    [$driver findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    lappend block_loads [$driver findITerm A]
+    incr index
+  }
   global_connect
+  detailed_placement -max_displacement $dpl_displacement
+  global_connect
+  set index 0
+  foreach {iterm net} $held {
+    set driver [[ord::get_db_block] findInst clk_block_$index]
+    incr index
+    puts [format "MIB-CLOCK %s/clk driven from %s at (%.2f, %.2f)" [[$iterm getInst] getName] \
+      [$driver getName] {*}[lmap v [$driver getLocation] {ord::dbu_to_microns $v}]]
+  }
 
   set latency [view_latency $block_view]
   set nets [dict create top $centre blocks $centre]
@@ -508,6 +482,12 @@ if {[info exists scan_leaf_chains]} {
   reorder_chains_by_leaf $block $scan_leaf_chains $scan_chain_ends \
     $scan_leaf_tolerance $scan_leaf_window $build/scan_chains.txt
   estimate_parasitics -placement
+}
+
+# The balance, the trunk repair and the moved gates change loads after
+# the rounds above, so the tree is read once more.
+if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
+  strengthen_on_placement $clock_build_slew $clock_driver_rounds
 }
 
 report_clock_skew -setup

@@ -77,10 +77,10 @@ $(MIB_BUILD)/%/4_place.odb: $(MIB_BUILD)/%/4_2_repair.odb $(MIB_ROOT)/flow/detai
 # SS while hold is mended at FF.
 mib_two_corners := MIB_CORNERS="SS FF"
 
-$(MIB_BUILD)/%/5_1_scan.odb: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/scan_chains_%.tcl $(mib_common)
+$(MIB_BUILD)/%/5_1_scan.odb: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/scan_chains_%.tcl $(MIB_ROOT)/flow/scan_stitch.tcl $(mib_common)
 	$(call mib_openroad,$*,scan_chains_$*,5_1_scan)
 
-$(MIB_BUILD)/%/5_2_cts.odb: $(MIB_BUILD)/%/5_1_scan.odb $(MIB_ROOT)/flow/cts.tcl $(mib_common)
+$(MIB_BUILD)/%/5_2_cts.odb: $(MIB_BUILD)/%/5_1_scan.odb $(MIB_ROOT)/flow/cts.tcl $(MIB_ROOT)/flow/clock_tree.tcl $(MIB_ROOT)/flow/scan_stitch.tcl $(mib_common)
 	$(call mib_openroad,$*,cts,5_2_cts)
 
 $(MIB_BUILD)/%/5_3_repair.odb: $(MIB_BUILD)/%/5_2_cts.odb $(MIB_ROOT)/flow/cts_repair.tcl $(mib_common)

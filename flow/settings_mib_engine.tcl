@@ -26,7 +26,11 @@ set cts_setup_margin      20
 # The top's free branch had five leaves at 80 to 93 ps at TT.
 set clock_slew_limit      70
 set clock_leaf_length     30
-set clock_driver_rounds   3
+set clock_driver_rounds   4
+# The tree's drivers are sized against the placement estimate, which read
+# 4 tree pins over 70 ps at SS where the global route's estimate read 49
+# (run 40). They are sized to this lower figure instead.
+set clock_build_slew      55
 set port_gate_window      25
 set port_gate_reach       80
 # After the tree, each chain runs from its latest leaf to its earliest.
@@ -63,6 +67,8 @@ set root_buffer_cell      BUFx12f_ASAP7_75t_L
 # the delay stages are as strong as the root.
 set delay_buffer_cell     BUFx12f_ASAP7_75t_L
 set delay_buffer_cells    {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Each block's clock pin gets its own buffer beside it (13.8 fF of pin).
+set block_pin_buffer_cell BUFx8_ASAP7_75t_L
 set balance_step          25.0
 set balance_limit         12
 

@@ -1,0 +1,129 @@
+# ======================================================================
+# clock_tree.tcl                Tree drivers sized to the slew limit
+# ======================================================================
+# Procedures of the clock tree stage: the tree's nets from the clock
+# ports down, and the sizing of its drivers to a slew limit.
+
+# The centre of a group of pins' cells.
+proc half_centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# In run 35 the inputs of leaf buffers in the combiners' gated trees and
+# the root's own input read 70 to 119 ps of slew at TT, over the flow's
+# limit. Every driver in the tree whose loads see more than the limit
+# is moved one size up in its family, a few rounds at most.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk mgmt_clk}} { lappend nets [$bterm getNet] }
+  }
+  set seen [dict create]
+  set tree {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $tree
+}
+
+proc next_size {master} {
+  set ladders {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  }
+  foreach ladder $ladders {
+    set at [lsearch -exact $ladder $master]
+    if {$at >= 0 && $at < [llength $ladder] - 1} { return [lindex $ladder [expr {$at + 1}]] }
+  }
+  return ""
+}
+
+# One round: every driver in the tree whose loads see more than the limit
+# on the present estimate is moved one size up in its family, or given a
+# twin at the top of its ladder. All nets are read before any is changed.
+# Returns the number of drivers changed.
+proc strengthen_round {limit round} {
+  set over {}
+  foreach net [clock_tree_nets] {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit && $driver ne ""} { lappend over $net $driver }
+  }
+  set sized 0
+  set split 0
+  foreach {net driver} $over {
+    set bigger [next_size [[$driver getMaster] getName]]
+    if {$bigger ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      incr sized
+    } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+      incr split [split_tree_net $net $driver]
+    }
+  }
+  puts "MIB-CLOCK round $round: [expr {[llength $over] / 2}] tree nets over $limit ps, $sized drivers sized up, $split split"
+  return [expr {$sized + $split}]
+}
+
+# A buffer at the top of its ladder whose loads still see more than the
+# limit gets a twin, driven from the same net, that takes the farther
+# half of its loads. In run 38 a BUFx16f drove 16 leaf buffers of a
+# combiner's gated tree over 29 fF of wire, and the farthest read 92 ps
+# at SS.
+proc split_tree_net {net driver} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 2 || [llength [$net getBTerms]]} { return 0 }
+  set box [$net getTermBBox]
+  set along_x [expr {[$box dx] >= [$box dy]}]
+  set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] [expr {$along_x ? 0 : 1}]] $iterm}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set middle [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$middle - 1}]]
+  set far  [lrange $ordered $middle end]
+
+  set name [$driver getName]_twin
+  set suffix 0
+  while {[$block findInst $name] ne "NULL"} { set name [$driver getName]_twin[incr suffix] }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $driver setLocation {*}[half_centre $near]
+  $twin setLocation {*}[half_centre $far]
+  $twin setPlacementStatus PLACED
+  global_connect
+  puts "MIB-CLOCK [$net getName]: [llength $far] of [llength $sinks] loads moved to $name"
+  return 1
+}
