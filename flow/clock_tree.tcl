@@ -55,9 +55,10 @@ proc next_size {master} {
 
 # One round: every driver in the tree whose loads see more than the limit
 # on the present estimate is moved one size up in its family, or given a
-# twin at the top of its ladder. All nets are read before any is changed.
+# twin at the top of its ladder where twins are asked for. All nets are
+# read before any is changed.
 # Returns the number of drivers changed.
-proc strengthen_round {limit round} {
+proc strengthen_round {limit round {twins 1}} {
   set over {}
   foreach net [clock_tree_nets] {
     set driver ""
@@ -80,7 +81,7 @@ proc strengthen_round {limit round} {
     if {$bigger ne ""} {
       $driver swapMaster [[ord::get_db] findMaster $bigger]
       incr sized
-    } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+    } elseif {$twins && [string match BUF* [[$driver getMaster] getName]]} {
       incr split [split_tree_net $net $driver]
     }
   }

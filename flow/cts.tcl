@@ -84,13 +84,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # 86 ps of slew at TT in run 35 (limit 60). A leaf longer than the limit
 # is cut in two at the median of its sinks, and a second buffer of its
 # driver's size drives the far half. Each buffer goes to the centre of
-# its own half. A limit of 40 um left five pins at 68 ps in run 36.
+# its own half. A limit of 40 um left five pins at 68 ps in run 36. The
+# leaves of gated trees (clknet_N_M__leaf_*) are cut too: one of 62 um
+# fed combiner 0's vector registers at 64 ps at TT in run 40.
 
 proc split_wide_leaves {limit} {
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {![string match clknet_*leaf_* [$net getName]]} continue
     set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -179,17 +181,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 # Each driver in the tree whose loads see more than the limit is sized up
 # or, at the top of its ladder, given a twin (clock_tree.tcl).
-proc strengthen_on_placement {limit rounds} {
+proc strengthen_on_placement {limit rounds twins} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    if {![strengthen_round $limit $round]} break
+    if {![strengthen_round $limit $round $twins]} break
   }
   detailed_placement -max_displacement $::dpl_displacement
   global_connect
   estimate_parasitics -placement
 }
 if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
-  strengthen_on_placement $clock_build_slew $clock_driver_rounds
+  strengthen_on_placement $clock_build_slew $clock_driver_rounds 1
 }
 
 # ----------------------------------------------------------------------
@@ -485,9 +487,11 @@ if {[info exists scan_leaf_chains]} {
 }
 
 # The balance, the trunk repair and the moved gates change loads after
-# the rounds above, so the tree is read once more.
+# the rounds above, so the tree is read once more, with sizing alone: a
+# twin put here beside the root buffer of a gated tree lengthened the
+# clock gate's output net to 139 ps at SS (run 40).
 if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
-  strengthen_on_placement $clock_build_slew $clock_driver_rounds
+  strengthen_on_placement $clock_build_slew $clock_driver_rounds 0
 }
 
 report_clock_skew -setup
