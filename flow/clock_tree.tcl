@@ -96,6 +96,12 @@ proc strengthen_round {limit round {twins 1}} {
 # at SS.
 proc split_tree_net {net driver} {
   set block [ord::get_db_block]
+  # One twin for each driver of the tree builder. Twins of twins did not
+  # converge in run 40: each split lengthened the net that feeds the two
+  # halves, and the fourth round split 46 nets.
+  if {[string match *_twin* [$driver getName]] || [$block findInst [$driver getName]_twin] ne "NULL"} {
+    return 0
+  }
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
@@ -110,8 +116,6 @@ proc split_tree_net {net driver} {
   set far  [lrange $ordered $middle end]
 
   set name [$driver getName]_twin
-  set suffix 0
-  while {[$block findInst $name] ne "NULL"} { set name [$driver getName]_twin[incr suffix] }
   set twin [odb::dbInst_create $block [$driver getMaster] $name]
   set twin_net [odb::dbNet_create $block ${name}_net]
   $twin_net setSigType CLOCK
