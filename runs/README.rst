@@ -87,6 +87,8 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                  whole sign-off run
 39   mib_engine  detailed route, out   +6.0      0      +2.7    0         -       -        Closure of the top's timing and tree
                  of memory
+40   mib_engine  global route, five    +9.6      0      +4.0    0         -       -        Closure of the top's timing and tree
+                 tree trials
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the

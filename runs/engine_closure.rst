@@ -271,3 +271,75 @@ Each folder's MANIFEST names the run, the design commit (fab85e4, the
 last change to the sources in that clone) and the commit of the view
 scripts (bd6b98a), and marks the views that rest on the typical-only
 SRAM models as estimates.
+
+12 Run 40: the clock tree at global route
+=========================================
+
+Run 40 rebuilt the top from its tree stage to global route in the
+working build, on run 39's placement, with the bank views written again
+so that each carries the mean register latency (section 8). Each trial
+below took about 13 minutes, and each was judged at global route with
+the routes' own estimate at SS and TT, from the tree's clock ports down
+(the same walk as ``make targets-clock-slew-engine``).
+
+In run 38's routed top the four bank clock pins read 118 to 126 ps at
+SS. One balance stage (BUFx12f) drove the four pins, 13.8 fF each in the
+bank's view, over wires up to 44 um long: 67.5 fF in all, 84.8 ps at the
+stage's output and 34.8 ps of wire delay to ``u_bank2/clk``. The other
+misses were leaf-buffer inputs of the combiners' gated trees (a BUFx16f
+driving 16 leaf buffers over 29 fF of wire, 92 ps), and the two trunk
+inputs.
+
+===  ================================================  =========  ==========  ===============  ===============  ===========
+Try  Change                                            Setup (ps)  Hold (ps)  Pins over 70 ps  Register clock   Port
+                                                                              at SS            pins at TT       registers
+===  ================================================  =========  ==========  ===============  ===============  ===========
+a    a buffer beside each bank clock pin; a twin for   +11.8      +3.2        49               4 over 60        25.8 ps
+     a buffer at the top of its ladder (limit 70 ps)                                           (85 ps at SS)
+b    leaves split until under 30 um; drivers sized     +10.1      +5.0        19               -                37.2 ps
+     to 55 ps on the placement estimate
+c    b, and the tree read again after the balance,     +10.6      +5.0        19, up to        4 over 60        -
+     with twins                                                               139.3 ps         (64.4 ps)
+d    twins halfway between driver and far half,        -          -           -                -                -
+     gated leaves split too
+e    b, gated leaves split, one twin for each driver   +9.6       +4.0        12               none over 50     34.9 ps
+     of the tree builder, second reading sizes only
+===  ================================================  =========  ==========  ===============  ===============  ===========
+
+Setup and hold are the stage's own estimate after its repair. The port
+registers column gives the largest distance of a port register from the
+mean of all the clock's registers at SS, on the placement estimate.
+
+- Try a: the bank pins fell to 31.2 ps at the tree stage. The placement
+  estimate read 4 tree pins over 70 ps where the global route's read 49,
+  since the routes detour and climb through vias, so the tree was sized
+  against too light a load.
+- Try c: a second reading of the tree after the balance and the gate
+  moves put twins beside the root buffers of gated trees, which stretched
+  the clock gates' output nets to 139.3 ps. A 62-um leaf of combiner 0's
+  gated vector tree (``clknet_2_1__leaf_*``) was not cut, since only
+  ``clknet_leaf_*`` nets were, and fed its registers at 64.4 ps at TT.
+  Sizing the tree again inside the global route stage, after its repair,
+  grew from 7 to 13 nets over 60 ps in four rounds and left setup at
+  +1.5 ps and hold at -5.6 ps, so it was dropped. Before the repair it
+  stopped the repair with EST-0104 (inconsistent parasitics state).
+- Try d: twins of twins did not converge (12, 23 and 46 twins in the
+  second to fourth rounds) and the try was stopped at the tree stage.
+- Try e is the flow of run 41 (2f0d87e): 97 leaves cut in three passes,
+  35 drivers sized and 14 twins, one BUFx6f balance stage (banks -2.1
+  ps from the top's registers at SS), six port register gates moved.
+
+The two trunk inputs stay over the limit in every try: ``wire3867/A``
+(``mgmt_clk``) at 144.0 ps and ``wire3868/A`` (``clk``) at 131.7 ps at
+SS on the routes' estimate (130.6 and 70.0 ps routed in run 38). The
+constraints drive every input, the clocks too, with a BUFx4 RVT cell.
+Its table gives 50.5 ps of output slew into 11.5 fF at SS, and the port
+of ``clk`` read 55.0 ps into its 11.8 fF in run 38. The clock pins sit
+at the mouth of the south channel, as the specification's floorplan
+places them, and the wire up the plain channel to the spine is 130 um
+long and carries 10.6 to 16.5 fF whatever its layer (0.147 fF/um on M7
+in the platform's figures). No cell may stand in the channel, so the
+first tree pin cannot be brought under 70 ps at SS with this driver. A
+stronger driver at integration, or a clock pin at the spine, would meet
+it; the first is integration's choice and the second changes the
+floorplan.
