@@ -80,6 +80,28 @@ Clock         ``func``     ``shift``    Pin
 ``mgmt_clk``  4.0 ns       10 ns        south edge, top only
 ============  ===========  ===========  ================================
 
+The constraints drive both clock ports with a BUFx4 RVT cell, as every
+input. Each clock wire runs 130 um up the south channel, which holds no
+cell, to the first trunk buffer. In run 38 the ``clk`` wire carried 2.58
+kOhm and 10.6 fF and the ``mgmt_clk`` wire, which runs beside the west
+bank's edge, 2.64 kOhm and 16.5 fF. The first buffer's input read 70.0
+ps and 130.6 ps at SS, at or over the flow's own 70 ps limit on tree
+pins; sign-off does not judge that pin. With other drivers in the same
+layout, STA gives the figures below at SS.
+
+===================  ===================  ==================
+Driver at the port   ``clk`` (ps)         ``mgmt_clk`` (ps)
+===================  ===================  ==================
+BUFx4 (modelled)     70.0                 130.6
+BUFx6f               55.4                 111.7
+BUFx8                53.1                 107.1
+BUFx12f              45.8                 98.0
+===================  ===================  ==================
+
+The top's timing holds with the modelled BUFx4. ``mgmt_clk`` stays over
+the flow's limit with any driver until its wire moves away from the
+bank's edge.
+
 2.2 Insertion delay and skew
 ----------------------------
 

@@ -731,6 +731,35 @@ these chains as a BUFx6f in place of the root buffer (BUFx12f), since
 the chains run with every stream idle and drew nearly half of the bank's
 idle standard-cell power.
 
+After the tree builder, the flow's tree stage shapes the core tree in
+this order:
+
+- Each leaf longer than 30 um is cut at the median of its sinks, and a
+  second buffer of the same size drives the far half; halves are cut
+  again, three passes at most. Leaves of gated branches are cut too.
+- Every tree driver whose loads see more than 55 ps of slew at SS on the
+  placement estimate is moved one size up its family (BUFx4 to BUFx16f,
+  ICGx1 to ICGx5). A buffer at the top of its family gets one twin,
+  driven from the same net, for the farther half of its loads. The
+  routes read 10 to 40 ps more than the placement estimate on the
+  longest tree nets, hence the margin below the flow's 70 ps.
+- One root buffer at the die centre drives the top's tree and one
+  buffer beside each bank ``clk`` pin. Delay stages go in front of the
+  earlier side until the mean arrival at the top's registers meets the
+  bank pin arrival plus the mean latency of the bank's registers, which
+  the bank's view stage writes beside each timing view.
+- A status input gate whose port registers lie more than 25 ps after
+  the port registers' mean moves to the tree net within 80 um whose
+  arrival brings them nearest the mean.
+- The tree is read once more after these moves, with sizing alone.
+
+The input of the first trunk buffer of each clock lies at or beyond the
+flow's 70 ps at SS: the constraints drive the clock ports with a BUFx4
+RVT cell, which alone gives about 50 ps into the 11 fF of the shortest
+trunk wire, and the 130 um wire up the plain south channel (2.6 kOhm on
+M5) can carry no repeater. The integration notes (section 2.1) list the
+figure for stronger drivers.
+
 In shift mode both clocks run at 10 ns on the same trees. ``scan_en``
 drives the test enable of every clock gate, so every gated branch runs
 during shift.

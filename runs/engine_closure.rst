@@ -339,7 +339,11 @@ at the mouth of the south channel, as the specification's floorplan
 places them, and the wire up the plain channel to the spine is 130 um
 long and carries 10.6 to 16.5 fF whatever its layer (0.147 fF/um on M7
 in the platform's figures). No cell may stand in the channel, so the
-first tree pin cannot be brought under 70 ps at SS with this driver. A
-stronger driver at integration, or a clock pin at the spine, would meet
-it; the first is integration's choice and the second changes the
-floorplan.
+first tree pin cannot be brought under 70 ps at SS with this driver.
+With other port drivers on run 38's routed top, STA gives 55.4 ps
+(BUFx6f), 53.1 ps (BUFx8) and 45.8 ps (BUFx12f) for ``clk``, but 111.7,
+107.1 and 98.0 ps for ``mgmt_clk``, whose wire runs beside the west
+bank's edge (2.64 kOhm and 16.5 fF, against 2.58 kOhm and 10.6 fF for
+``clk`` in the middle of the channel). ``mgmt_clk`` thus needs its wire
+moved off the bank's edge as well, or a clock pin at the spine, which
+changes the floorplan.
