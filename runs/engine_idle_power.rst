@@ -210,3 +210,35 @@ engine, clock nets     2.730      6.438          -
 The top's clock nets drew 0.090 mW more at idle than in run 35, from the
 split leaves and the larger tree drivers. The target is missed at both
 levels of the count.
+
+9 What the target needs
+=======================
+
+At the workload power of run 38 (19.894 mW for the engine), 15% allows
+2.984 mW at idle, 2.034 mW less than run 38's 5.018 mW. The groups of
+section 4, with run 38's clock nets, show where such a saving can come
+from. Each figure below is an estimate from those groups, not a
+measurement of a changed design.
+
+- Status data at idle: the input buffers and hold cells between the
+  status data pins and their registers draw about 0.83 mW, and the
+  registers' data pins about 0.21 mW, because the bench drives random
+  data on every stream whose valid is low. A gate of each data bit by
+  its valid at the pin, ahead of the hold cells, would stop nearly all
+  of it: about 1.0 mW. It is an RTL change at the intake.
+- Ungated control state: the combiners' and intakes' control registers
+  draw about 0.9 mW at idle, mostly at their clock pins, and the leaf
+  buffers that feed them a share of the tree's 1.1 mW. A clock gate in
+  front of each unit's control state, open while the unit has a valid
+  input, a word in its FIFO or work in flight, and during the
+  synchronized reset and the sweep (as the specification's clocking
+  rules ask for control state), would stop most of both. It is an RTL
+  and clock-structure change.
+- Balance chains: the tree builder's delay chains (0.45 mW in run 35)
+  balance the ungated branches against the gated ones, so they shrink
+  once the ungated branches gain gates of their own.
+
+Neither change is in the design. Both need the design review that the
+requirements ask for before the RTL changes, and a new bench run of the
+idle window; the first also needs a look at the input hold cells, which
+the gate would leave on the gated side.
