@@ -40,6 +40,86 @@ proc clock_tree_nets {} {
   return $tree
 }
 
+# The nets of each clock's tree that no clock gate lies above: from the
+# clock port through buffers and inverters only. Returns a dict from net
+# name to the clock port's name.
+proc ungated_tree_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach port {clk mgmt_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $port
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock gates above every clock pin of a register, a clock gate or a
+# macro, from the pin up to the clock port, as a dict from pin to a list
+# of gate names and the port. The tree stage's edits may change buffers
+# but never this list.
+proc gate_chain_of_net {net cache_name} {
+  upvar 1 $cache_name cache
+  set name [$net getName]
+  if {[dict exists $cache $name]} { return [dict get $cache $name] }
+  set chain [list "?"]
+  foreach bterm [$net getBTerms] { set chain [list [$bterm getName]] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set chain [gate_chain_of_net [[$inst findITerm A] getNet] cache]
+    } elseif {[string match ICG* $master]} {
+      set chain [concat [gate_chain_of_net [[$inst findITerm CLK] getNet] cache] [list [$inst getName]]]
+    } else {
+      set chain [list "driven by [$inst getName]"]
+    }
+  }
+  dict set cache $name $chain
+  return $chain
+}
+
+proc clock_gate_chains {} {
+  set cache [dict create]
+  set chains [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {CLK clk wclk rclk}} continue
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      dict set chains "[$inst getName]/[[$iterm getMTerm] getName]" [gate_chain_of_net [$iterm getNet] cache]
+    }
+  }
+  return $chains
+}
+
+# Stops the stage where a clock pin has gained, lost or changed a gate.
+proc check_gate_chains {before} {
+  set after [clock_gate_chains]
+  set changed {}
+  dict for {pin chain} $before {
+    if {![dict exists $after $pin]} { lappend changed "$pin: no longer clocked"; continue }
+    if {[dict get $after $pin] ne $chain} { lappend changed "$pin: [join $chain >] became [join [dict get $after $pin] >]" }
+  }
+  foreach line [lrange $changed 0 9] { puts "MIB-CHECK $line" }
+  if {[llength $changed]} { fail_stage "[llength $changed] clock pins behind other clock gates after the tree edits" }
+  puts "MIB-CHECK clock gates above [dict size $before] clock pins unchanged by the tree edits"
+}
+
 proc next_size {master} {
   set ladders {
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

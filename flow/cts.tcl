@@ -76,6 +76,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
+# The clock gates above every clock pin, which the edits below must keep.
+set gate_chains [clock_gate_chains]
+
 # ----------------------------------------------------------------------
 # Wide leaves
 # ----------------------------------------------------------------------
@@ -435,11 +438,18 @@ proc pull_in_port_gates {window reach} {
   }
   if {![llength $times]} { fail_stage "no clock arrival at any port register" }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  # A gate may move only between nets of its own clock that no other
+  # clock gate lies above. In run 41 a combiner's slot gate was moved to
+  # a net below the clock gate of a crossbar output, which gated its
+  # registers by that output's enable, and the final netlist failed the
+  # workload bench at sign-off.
+  set ungated [ungated_tree_nets]
   set drivers {}
-  foreach net [clock_tree_nets] {
+  dict for {net_name clock} $ungated {
+    set net [[ord::get_db_block] findNet $net_name]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend drivers [list $net [$iterm getInst] [rise_arrival "[[$iterm getInst] getName]/Y"]]
+        lappend drivers [list $net [$iterm getInst] [rise_arrival "[[$iterm getInst] getName]/Y"] $clock]
       }
     }
   }
@@ -449,12 +459,15 @@ proc pull_in_port_gates {window reach} {
     if {$late <= $window} continue
     set gate [[ord::get_db_block] findInst $name]
     set clock_pin [$gate findITerm CLK]
+    set own_net [[$clock_pin getNet] getName]
+    if {![dict exists $ungated $own_net]} continue
+    set own_clock [dict get $ungated $own_net]
     set want [expr {[rise_arrival "$name/CLK"] - $late}]
     lassign [$gate getLocation] x y
     set best ""
     foreach entry $drivers {
-      lassign $entry net driver time
-      if {$time eq "" || $net eq [$clock_pin getNet]} continue
+      lassign $entry net driver time clock
+      if {$time eq "" || $clock ne $own_clock || $net eq [$clock_pin getNet]} continue
       lassign [$driver getLocation] dx dy
       if {abs($dx - $x) + abs($dy - $y) > [ord::microns_to_dbu $reach]} continue
       if {$best eq "" || abs($time - $want) < abs([lindex $best 2] - $want)} { set best $entry }
@@ -493,6 +506,8 @@ if {[info exists scan_leaf_chains]} {
 if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
   strengthen_on_placement $clock_build_slew $clock_driver_rounds 0
 }
+
+check_gate_chains $gate_chains
 
 report_clock_skew -setup
 report_clock_latency -clocks clk

@@ -1,8 +1,16 @@
 # ======================================================================
 # eco_timing.tcl                Timing ECO on the routed database
 # ======================================================================
+# The stage runs twice (MIB_ECO_PASS 1 and 2). The second pass reads the
+# first's database and its extraction: on run 41's top the first pass
+# left setup at -0.1 ps, since its hold cells and reroutes moved one
+# path, and a second pass on that database edited 2 cells and left
+# +10.3 ps. A pass with nothing to mend writes its input unchanged.
+set eco_pass [expr {[info exists ::env(MIB_ECO_PASS)] ? $::env(MIB_ECO_PASS) : 1}]
+set eco_in   [expr {$eco_pass == 1 ? "6_2_route" : "6_3_eco_1"}]
+set eco_out  [expr {$eco_pass == 1 ? "6_3_eco_1" : "6_3_eco"}]
 source flow/checks.tcl
-read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/6_2_route.odb
+read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/$eco_in.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -21,7 +29,7 @@ file mkdir $reports
 # extraction drops the router's patches. One rule set serves both
 # corners.
 foreach name $corners {
-  read_spef -corner [string tolower $name] $build/6_2_route.spef
+  read_spef -corner [string tolower $name] $build/$eco_in.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -29,11 +37,12 @@ report_tns
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins   [sta::max_slew_violation_count]
-puts [format "MIB-ECO before: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup_slack $hold_slack $slew_pins]
+puts [format "MIB-ECO pass %d before: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $eco_pass $setup_slack $hold_slack $slew_pins]
 
 if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target && $slew_pins == 0} {
-  puts "MIB-ECO nothing to mend"
-  write_db $build/6_3_eco.odb
+  puts "MIB-ECO pass $eco_pass: nothing to mend"
+  write_db $build/$eco_out.odb
+  file copy -force $build/$eco_in.spef $build/$eco_out.spef
   exit 0
 }
 
@@ -102,14 +111,14 @@ dict for {name net} $touched {
 puts "MIB-ECO [llength $edited] cells edited, $moved locked cells moved, [dict size $touched] nets rerouted"
 
 global_connect
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 # The router can stop on a pin without an access point on a net that
 # the ECO did not touch. The wires of such nets are removed as well and
 # the route is run again.
 set route_start [clock seconds]
 for {set round 1} {1} {incr round} {
-  set log $build/logs/6_3_eco_route_$round.log
-  if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1]}]} break
+  set log $build/logs/${eco_out}_route_$round.log
+  if {![catch {tee -file $log [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1]}]} break
   set handle [open $log]
   set stuck [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
   close $handle
@@ -127,12 +136,12 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db $build/6_3_eco.odb
+write_db $build/$eco_out.odb
 
-extract_routed $build/6_3_eco.spef
+extract_routed $build/$eco_out.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts [format "MIB-ECO after: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+puts [format "MIB-ECO pass %d after: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $eco_pass \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count]]

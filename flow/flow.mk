@@ -92,8 +92,11 @@ $(MIB_BUILD)/%/6_1_grt.odb: $(MIB_BUILD)/%/5_3_repair.odb $(MIB_ROOT)/flow/globa
 $(MIB_BUILD)/%/6_2_route.odb: $(MIB_BUILD)/%/6_1_grt.odb $(MIB_ROOT)/flow/detail_route.tcl $(mib_common)
 	$(call mib_openroad,$*,detail_route,6_2_route)
 
+# Two passes of the timing ECO; the second mends what the first's own
+# edits and reroutes left, or passes its database on unchanged.
 $(MIB_BUILD)/%/6_3_eco.odb: $(MIB_BUILD)/%/6_2_route.odb $(MIB_ROOT)/flow/eco_timing.tcl $(mib_common)
-	$(call mib_openroad,$*,eco_timing,6_3_eco,$(mib_two_corners))
+	$(call mib_openroad,$*,eco_timing,6_3_eco_1,$(mib_two_corners) MIB_ECO_PASS=1)
+	$(call mib_openroad,$*,eco_timing,6_3_eco,$(mib_two_corners) MIB_ECO_PASS=2)
 
 $(MIB_BUILD)/%/final.odb $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/final.v $(MIB_BUILD)/%/final.spef: \
 		$(MIB_BUILD)/%/6_3_eco.odb $(MIB_ROOT)/flow/finish.tcl $(mib_common)
