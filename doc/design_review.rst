@@ -106,20 +106,21 @@ are listed below.
 ===  ======================================  ========  ==================================  ========================
 R15  ``tx_status_valid[1]`` feeds the clock  serious   Partly fixed. Hold repair keeps     sign-off setup on the
      gate of its input register, clocked               40 ps of setup on every path it     status valid endpoints
-     95 ps before the port registers' mean,            delays, so no hold cell goes on     (met in run 36, +12.5 ps
-     and the ready register on another                 the shared valid wire. A status     worst at SS); port skew
-     branch. Hold repair already put two               input gate whose registers lie      at sign-off (62.3 ps in
-     HB4 cells (170 ps) on the shared                  over 25 ps after the port           run 36, open); the tree
-     valid wire, leaving the gate +37.8 ps             registers' mean is moved to an      stage of run 39 (-15.8
-     of setup, and one more would break it.            earlier tree net. One port branch   to +25.5 ps estimated)
-                                                       at the mean is not built.
-R16  Flat timing takes the port budgets'     serious   Partly fixed. The flat check takes  flat timing on run 38
-     reference from the mean of the top's              its reference from the top's own    (banks 42.0 to 46.4 ps
+     95 ps before the port registers' mean,            delays, so no hold cell goes on     (met in runs 36 and 38);
+     and the ready register on another                 the shared valid wire. A status     port skew at sign-off
+     branch. Hold repair already put two               input gate whose registers lie      (met in run 41, whose
+     HB4 cells (170 ps) on the shared                  over 25 ps after the port           top failed other checks;
+     valid wire, leaving the gate +37.8 ps             registers' mean is moved to an      the gate choice was
+     of setup, and one more would break it.            earlier ungated net of its clock.   mended after it)
+                                                       One port branch at the mean is not
+                                                       built.
+R16  Flat timing takes the port budgets'     serious   Fixed. The flat check takes its     flat timing on run 41
+     reference from the mean of the top's              reference from the top's own        (banks 6.6 to 8.4 ps
      and the banks' registers together,                registers. The top is balanced to   before the top's mean
-     51 ps later than the sign-off's, so               the banks on views that now carry   at SS, 15.3 to 19.2 ps
-     ``tx_status_valid[1]`` reads -13.0 ps             wire delay, but to their latest     at FF; every hop met)
-     there and +37.8 ps at sign-off.                   register, 38 ps after the mean, so
-                                                       the 20 ps is not yet held at SS.
+     51 ps later than the sign-off's, so               the mean latency of the banks'      at SS, 6.2 to 8.0 ps at
+     ``tx_status_valid[1]`` reads -13.0 ps             registers, which the view stage     FF; 42.0 to 46.4 ps at
+     there and +37.8 ps at sign-off.                   writes beside each view, on views   SS in run 38)
+                                                       that carry wire delay.
 R17  The specification's pin plan (two-      minor     Section 11.2 now gives the          pin checks of the flow,
      track spacing, pins over the banks'               script's sites and the M7 wires     sign-off placement and
      side edges, all south pins in the                 that cross the south banks.         routing

@@ -134,21 +134,22 @@ sign-off's port register figures).
 ----------------------------------
 
 The trunk of ``clk`` runs from the south pin up the south channel to one
-root buffer at the die centre. The root drives the four bank ``clk`` pins,
-which lie about 23 um from it, and the top's own tree. The flow then adds
-delay stages in front of the earlier side, one at a time, each of the
-cell (BUFx12f, BUFx8 or BUFx6f) that leaves the two sides nearest, until
-the mean arrival at the top's registers meets the bank side at SS. The
-bank side is taken as the arrival at the bank pin plus the greatest clock
-tree path of the bank's SS timing view. In run 38 two stages were added
-(+3.5 ps at the tree stage).
+root buffer at the die centre. The root drives the top's own tree and
+one buffer beside each bank ``clk`` pin, which lie about 23 um from it.
+The flow then adds delay stages in front of the earlier side, one at a
+time, each of the cell (BUFx12f, BUFx8 or BUFx6f) that leaves the two
+sides nearest, until the mean arrival at the top's registers meets the
+bank side at SS. The bank side is taken as the arrival at the bank pin
+plus the mean latency of the bank's registers from its pin (253.2 ps at
+SS), which the bank's view stage writes beside each timing view.
 
-The greatest path ends at the bank's latest register, 38 ps after the
-mean of its registers at SS, so in the routed layout of run 38 the mean
-arrival at each bank's registers lies 42.0 to 46.4 ps before that at the
-top's registers at SS, and 15.3 to 19.2 ps before it at FF. Every hop
-still meets setup and hold (section 4). A new bank view with a different
-insertion delay needs the top's clock tree to be rebuilt.
+In run 41 one BUFx6f stage was added, and flat timing of the routed
+layout puts the mean arrival at each bank's registers 6.6 to 8.4 ps
+before that at the top's registers at SS (446.4 to 448.2 ps against
+454.8 ps) and 6.2 to 8.0 ps before it at FF (272.3 to 274.1 ps against
+280.3 ps). In run 38, balanced to the bank's latest register instead,
+the banks lay 42.0 to 46.4 ps early at SS. A new bank view with a
+different insertion delay needs the top's clock tree to be rebuilt.
 
 3 Resets
 ========

@@ -89,6 +89,9 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                  of memory
 40   mib_engine  global route, five    +9.6      0      +4.0    0         -       -        Closure of the top's timing and tree
                  tree trials
+41   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+41   mib_engine  routed, ECO, GDS,     -0.1      -0.1   +5.2    0         0       5,551    Closure of the top's timing and tree
+                 whole sign-off run
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -103,15 +106,18 @@ routed and signed off" show.
 3 Current state
 ===============
 
-The latest database of each level is listed below, both built by
-``make signoff`` from a clean checkout (run 38), with the figures of
-their whole sign-off runs.
+The latest database of each level is listed below, both built by one
+``make signoff`` from a clean checkout of 2f0d87e (run 41), with the
+figures of their whole sign-off runs. Run 41's top failed sign-off
+(setup -0.1 ps, and one clock gate moved below another by the tree
+stage, engine_closure.rst section 13); run 38's top (+10.1 ps, +4.6 ps,
+37,113 cells) is the last that passed every check but the clocks.
 
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 Level        Stage                WNS (ps)  TNS     Hold    Cells    SLVT   Utilization
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.36% of the partition
-mib_engine   routed, ECO, GDS     +10.1     0       +4.6    37,113   510    -
+mib_engine   routed, ECO, GDS     -0.1      -0.1    +5.2    37,160   -      -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
 The pictures of both levels are in images/.

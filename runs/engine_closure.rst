@@ -347,3 +347,54 @@ bank's edge (2.64 kOhm and 16.5 fF, against 2.58 kOhm and 10.6 fF for
 ``clk`` in the middle of the channel). ``mgmt_clk`` thus needs its wire
 moved off the bank's edge as well, or a clock pin at the spine, which
 changes the floorplan.
+
+13 Run 41 from a clean checkout
+===============================
+
+Run 41 is ``make -j2 JOBS=6 signoff`` in a clean clone of 2f0d87e, one
+invocation with nothing pulled, started at 10:04. The bank's stages read
+no changed line against run 38, and its figures equal run 38's: SIGNOFF
+PASS with 28 checks, setup +12.6 ps, hold +14.7 ps, 3,805.86 um2 of cells.
+
+The top's tree stage cut 97 leaves in three passes (56, 25 and 16), sized
+46 drivers and gave 14 buffers a twin in its first reading and sized 17
+drivers in its second. One BUFx6f stage balanced the banks to -2.1 ps
+from the top's registers at SS, and six port register gates moved.
+Global route estimated +9.5 ps of setup and +4.1 ps of hold. Detailed
+route took 53.5 minutes and peaked at 40.8 GB; it ended with no
+violation in its 35th iteration, after three stubborn M3 spacing
+violations to VSS beside the outputs of BUFx24 cells that drive 53 to 65
+loads (run 39's four were of the same kind).
+
+The ECO found setup -36.5 ps, hold -11.0 ps and 82 pins over their slew
+limit. The worst path ran from combiner 1's vector registers, whose
+gated tree hangs 76 ps later than the capturing slot's, through a BUFx10
+with 80.7 fF to an OA211x2 of 206 ps. The ECO edited 135 cells, routed
+269 nets again in two rounds (1,292 s) and left setup -0.1 ps, hold +5.2
+ps and no slew miss.
+
+The top's sign-off failed three checks:
+
+- ``clocks`` passed every item: the clock-pin slew at TT and the port
+  register skew are met. Only the pending row for them failed, since
+  nothing failed under it.
+- ``slack``: setup -0.109 ps at SS on one endpoint, the ECO's own
+  figure.
+- ``rtl``, ``equiv`` and ``gatesim``: 18 registers of combiner 1's code 5
+  priority slot differ from the RTL, and the workload and reset tests
+  read wrong counters in bank 2 on the final netlist. The tree stage had
+  moved that slot's clock gate, as a port register gate 70.1 ps late, to
+  a net below the clock gate of crossbar output 0, which gated the slot's
+  registers by that output's enable.
+
+Both causes are mended in the flow (2ff3079), but not yet in a whole run:
+
+- A port gate now moves only between nets of its own clock with no clock
+  gate above them. The tree stage records the clock gates above every
+  clock pin after the tree builder and stops when its own edits change
+  any: on run 41's placement it stopped on the old choice (19 pins) and
+  passed the new one (7,435 pins unchanged), which moves the gate to an
+  ungated leaf instead.
+- The ECO runs a second pass on the first's database. On run 41's ECO
+  database a second pass edited 2 cells, routed 6 nets again in 1,096 s
+  and left setup +10.3 ps and hold +5.2 ps.

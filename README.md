@@ -11,16 +11,21 @@ clock reads and clears the counters.
 <img src="runs/images/mib_engine_routed.png" width="280" alt="mib_engine routed (run 38): four banks around the routed spine, M4 to M7">
 
 The design is not signed off. The partition `mib_bank` is routed to GDS
-and passes its whole sign-off run (`SIGNOFF PASS`, 28 checks, run 38).
-The top `mib_engine` is routed to GDS through its ECO, and its whole
-sign-off run passes every check but one (`SIGNOFF OPEN`, run 38): the
-clock-pin slew at TT (64.8 ps against 60) and the port-register skew at
-SS (56.5 ps against 50) are open. Setup, hold and slew are met at both
-levels and in flat timing across both. Among the project's own checks,
-the top misses the idle-power target (25.2% for the engine against 15%)
-and the flow's own limit on the slew at every clock tree pin. Run 38 is
-one `make signoff` from a clean checkout (runs/engine_closure.rst,
-section 6). RTL is frozen (see below).
+and passes its whole sign-off run (`SIGNOFF PASS`, 28 checks, runs 38
+and 41). The top `mib_engine` is routed to GDS through its ECO. Run 41,
+one `make signoff` from a clean checkout of 2f0d87e, met the clock
+checks at the top for the first time (clock-pin slew 36.6 ps at TT,
+port-register skew 28.4 ps at SS) and balanced the banks to within 8.4
+ps of the top's registers, but its top fails sign-off (`SIGNOFF FAIL`,
+22 checks passed): setup misses by 0.1 ps on one endpoint, and the tree
+stage moved one clock gate below another, so the final netlist differs
+from the RTL in 18 registers and the checks that simulate it fail. Both
+causes are mended in the flow (2ff3079) and the mends were tried on run
+41's databases, but no whole run has followed. Run 38's top passed every
+check but the clocks. Among the project's own checks, the top misses
+the idle-power target (25.2% for the engine against 15%, run 38) and
+the flow's own limit on the slew at every clock tree pin (the two trunk
+inputs). RTL is frozen (see below).
 
 ## Targets and results
 
@@ -30,25 +35,25 @@ files made it, where the run was made from committed files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 38, `make signoff` from a clean checkout of 3fb0159 (runs/engine_closure.rst, section 6) |
-| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | run 38 |
-| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | run 38 |
+| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 41, `make signoff` from a clean checkout of 2f0d87e (runs/engine_closure.rst, section 13); the same in run 38 |
+| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | runs 38 and 41 |
+| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | runs 38 and 41 |
 | Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 38 |
 | Partition utilization | 53% | 53.36% of 145.8 x 129.6 um | make targets-utilization on run 38 |
 | Die area, mib_bank | 18,900 um2 | 18,895.7 um2 | run 38 |
-| mib_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, clocks open | run 38, the same `make signoff`, with f91b583, fab85e4 and bd6b98a pulled before the top's stages that read them |
-| Setup at SS, mib_engine routed | 1.0 ns | +10.1 ps | run 38 |
-| Hold at FF, mib_engine routed | 10 ps uncertainty | +4.6 ps | run 38 |
-| Slew, capacitance, fanout, both levels | Liberty and SDC | met at every corner | run 38 |
-| Flat timing across both levels | 0 ps | met in both modes at SS, TT and FF: setup at least +10.1 ps, hold at least +4.6 ps | make targets-flat on run 38 |
-| Static IR drop, mib_engine | 1.6% | 1.31% (VDD), 1.29% (VSS), bump-fed | run 38 |
+| mib_engine sign-off | SIGNOFF PASS | run 41: SIGNOFF FAIL, 22 checks passed; slack (-0.1 ps) and the checks on the final netlist's function (rtl, equiv, gatesim, power, ir) fail, all from two causes mended in 2ff3079 but not yet run; run 38: SIGNOFF OPEN, 28 passed, clocks open | run 41, the same `make signoff`; run 38 with three commits pulled while it ran |
+| Setup at SS, mib_engine routed | 1.0 ns | -0.1 ps on one endpoint (run 41); +10.1 ps (run 38) | runs 41 and 38 |
+| Hold at FF, mib_engine routed | 10 ps uncertainty | +5.2 ps (run 41); +4.6 ps (run 38) | runs 41 and 38 |
+| Slew, capacitance, fanout, both levels | Liberty and SDC | met at every corner | runs 38 and 41 |
+| Flat timing across both levels | 0 ps | run 41: setup -0.1 ps in the functional mode at SS (the top's own endpoint), every bank hop met; run 38: met in both modes at SS, TT and FF (setup at least +10.1 ps, hold at least +4.6 ps) | make targets-flat on runs 41 and 38 |
+| Static IR drop, mib_engine | 1.6% | 1.31% (VDD), 1.29% (VSS), bump-fed (run 38); not measured in run 41, whose workload run failed | run 38 |
 | Die area, mib_engine | 92,200 um2 | 92,173.0 um2 | run 38 |
-| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 64.8 ps (4 of 7,235 pins over) | run 38 |
-| Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 56.5 ps at SS (96 of 806 over), 35.8 ps at TT, 26.1 ps at FF | run 38 |
+| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 36.6 ps (0 of 7,235 pins over; 64.8 ps in run 38) | run 41 |
+| Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 28.4 ps at SS, 23.5 ps at TT, 20.7 ps at FF (0 of 806 over; 56.5 ps at SS in run 38) | run 41 |
 | Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | mib_engine 130.6 ps at SS (63 of 9,811 pins over); mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 38 |
-| DRC | no class beyond a stock block | 0 at both levels | run 38 |
+| DRC | no class beyond a stock block | 0 at both levels | runs 38 and 41 |
 | Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 38 |
-| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,113 routed | run 38 |
+| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,160 routed | run 41 |
 | Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, both levels |
 | Stall cycles under the workload | 0 | 0 | bench workload, both levels |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | run 38 |
@@ -70,21 +75,23 @@ Closed: the specification, interface, design-review and integration
 documents, the reference model and its generated cases, the RTL of both
 levels, the testbench and the four-state run, coverage and mutants at
 both levels, the constraints by mode, the bank from RTL to signed-off
-GDS and views, the top from RTL to routed GDS through its ECO with a
-whole sign-off run in which setup, hold and slew are met, flat timing in
-both modes at every corner, and the hand-off views, all rebuilt by
-`make signoff` from a clean checkout (run 38).
+GDS and views (runs 38 and 41), the top from RTL to routed GDS through
+its ECO, the top's clock checks at sign-off and its balance to the banks
+(design review R16; run 41), and the hand-off views (run 38).
 
-Open: the top's clock-pin slew at TT and its port-register skew at SS
-(the changes of run 39 are not yet routed, since its detailed route ran
-out of memory beside run 38), the flow's own clock tree slew limit at
-the top (the clock trunks cross the south channel, which has no rows),
-the balance of the top to the banks (design review R16: the banks'
-registers lie 42 to 46 ps before the top's at SS; the flow now balances
-to their mean, not yet routed), and the idle power of the top and of the
-engine. Release 1.0 waits for
-these. signoff/pending lists each open item with its figure and cause,
-and runs/mutants.rst the surviving mutants.
+Open: the top's sign-off. Run 41's top misses setup by 0.1 ps on one
+endpoint, and its tree stage moved one clock gate below another, which
+breaks the function of 18 registers on the final netlist (sign-off's
+rtl, equiv and gatesim checks, and power and ir, which need the workload
+run). The flow now moves such gates only between ungated nets of their
+own clock, checks the gates above every clock pin, and runs the timing
+ECO twice (2ff3079); a whole run with these is next. Also open: the
+flow's own clock tree slew limit at the two trunk inputs (the port
+driver and the 130 um wire up the plain south channel bound them), and
+the idle power of the top and of the engine, which needs RTL changes
+(runs/engine_idle_power.rst, section 9). Release 1.0 is not made, since
+the top is not signed off. signoff/pending lists each open item with its
+figure and cause, and runs/mutants.rst the surviving mutants.
 
 RTL freeze: the RTL is frozen at this commit. Later changes come as ECOs
 with a patch in eco/, and coverage is part of `make ci`.
