@@ -398,3 +398,18 @@ Both causes are mended in the flow (2ff3079), but not yet in a whole run:
 - The ECO runs a second pass on the first's database. On run 41's ECO
   database a second pass edited 2 cells, routed 6 nets again in 1,096 s
   and left setup +10.3 ps and hold +5.2 ps.
+
+The project's checks on run 41 gave the following. Flat timing met
+hold in both modes at SS, TT and FF and setup everywhere but the top's
+own endpoint of the slack check (-0.1 ps, functional mode, SS); every
+bank hop met, and the banks' registers lay 6.6 to 8.4 ps before the
+top's at SS and 6.2 to 8.0 ps at FF (design review R16). The SLVT shares
+(0.08% and 1.16%), the bank's utilization (53.36%), the channels (11.976
+um) and the scan shift through all 4 and 20 chains passed. The slew at
+every clock tree pin of the top failed at every corner, with 9 of 9,989
+pins over 70 ps at SS against 63 of 9,811 in run 38: the two trunk
+inputs, now 198.8 ps (``mgmt_clk``) and 160.3 ps (``clk``), since their
+port wires carried up to 22.5 fF with the neighbours routed beside them,
+and seven tree buffer inputs at 70.7 to 92.8 ps, five of them fed by the
+tree stage's twins. The top's idle power could not be measured, since
+the workload run fails on its final netlist.

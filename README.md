@@ -50,7 +50,7 @@ files made it, where the run was made from committed files.
 | Die area, mib_engine | 92,200 um2 | 92,173.0 um2 | run 38 |
 | Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 36.6 ps (0 of 7,235 pins over; 64.8 ps in run 38) | run 41 |
 | Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 28.4 ps at SS, 23.5 ps at TT, 20.7 ps at FF (0 of 806 over; 56.5 ps at SS in run 38) | run 41 |
-| Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | mib_engine 130.6 ps at SS (63 of 9,811 pins over); mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 38 |
+| Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | mib_engine 9 of 9,989 pins over at SS (63 of 9,811 in run 38), worst 198.8 ps at the mgmt_clk trunk input; mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 41 |
 | DRC | no class beyond a stock block | 0 at both levels | runs 38 and 41 |
 | Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 38 |
 | Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,160 routed | run 41 |
@@ -62,7 +62,7 @@ files made it, where the run was made from committed files.
 | Register read latency | 7 core cycles | 6 from every bank, 336 reads each, routed bank netlist | make targets-power-bank on run 38 |
 | Idle power, mib_bank | 15% of the workload's | 12.5% (idle 0.308 mW, workload 2.468 mW, TT) | make targets-power-bank on run 38 |
 | Idle power, mib_engine | 15% of the workload's | 25.2% for the engine (idle 5.018 mW, workload 19.894 mW, TT), 37.8% for the top alone | make targets-power-engine on run 38 |
-| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.37% | make targets-slvt-* on run 38 |
+| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.16% | make targets-slvt-* on run 41 |
 | Plain channels | 12 um | 11.976 um | make targets-channels on run 38 |
 | Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on run 38 |
 
