@@ -352,7 +352,8 @@ changes the floorplan.
 ===============================
 
 Run 41 is ``make -j2 JOBS=6 signoff`` in a clean clone of 2f0d87e, one
-invocation with nothing pulled, started at 10:04. The bank's stages read
+invocation with nothing pulled, which took 13,626 s and ended with
+status 2. The bank's stages read
 no changed line against run 38, and its figures equal run 38's: SIGNOFF
 PASS with 28 checks, setup +12.6 ps, hold +14.7 ps, 3,805.86 um2 of cells.
 
@@ -411,5 +412,7 @@ pins over 70 ps at SS against 63 of 9,811 in run 38: the two trunk
 inputs, now 198.8 ps (``mgmt_clk``) and 160.3 ps (``clk``), since their
 port wires carried up to 22.5 fF with the neighbours routed beside them,
 and seven tree buffer inputs at 70.7 to 92.8 ps, five of them fed by the
-tree stage's twins. The top's idle power could not be measured, since
-the workload run fails on its final netlist.
+tree stage's twins. The top's idle power could not be measured:
+``make targets-power-engine`` stopped with "the idle run failed", since
+the workload run fails on the final netlist. The bank's idle power
+(12.5%) and read latency passed as in run 38.

@@ -242,3 +242,12 @@ Neither change is in the design. Both need the design review that the
 requirements ask for before the RTL changes, and a new bench run of the
 idle window; the first also needs a look at the input hold cells, which
 the gate would leave on the gated side.
+
+10 Run 41
+=========
+
+On run 41 ``make targets-power-engine`` stopped with "the idle run
+failed": the top's final netlist fails the workload test (a clock gate
+that the tree stage moved, runs/engine_closure.rst section 13), so no
+idle or workload figure of the top exists for run 41. The bank's check
+passed as in run 38 (12.5%). Run 38's figures stand.
