@@ -104,16 +104,15 @@ are listed below.
 ===  ======================================  ========  ==================================  ========================
 #    Failing case                            Severity  Fix or reason for none              Covered by
 ===  ======================================  ========  ==================================  ========================
-R15  ``tx_status_valid[1]`` feeds the clock  serious   Partly fixed. Hold repair keeps     sign-off setup on the
-     gate of its input register, clocked               40 ps of setup on every path it     status valid endpoints
-     95 ps before the port registers' mean,            delays, so no hold cell goes on     (met in runs 36 and 38);
-     and the ready register on another                 the shared valid wire. A status     port skew at sign-off
-     branch. Hold repair already put two               input gate whose registers lie      (met in run 41, whose
-     HB4 cells (170 ps) on the shared                  over 25 ps after the port           top failed other checks;
-     valid wire, leaving the gate +37.8 ps             registers' mean is moved to an      the gate choice was
-     of setup, and one more would break it.            earlier ungated net of its clock.   mended after it)
-                                                       One port branch at the mean is not
-                                                       built.
+R15  ``tx_status_valid[1]`` feeds the clock  serious   Fixed. Hold repair keeps 40 ps of   sign-off setup on the
+     gate of its input register, clocked               setup on every path it delays, so   status valid endpoints
+     95 ps before the port registers' mean,            no hold cell goes on the shared     (met in runs 36, 38 and
+     and the ready register on another                 valid wire. A status input gate     42); port skew at
+     branch. Hold repair already put two               whose registers lie over 25 ps      sign-off (28.1 ps at SS
+     HB4 cells (170 ps) on the shared                  after the port registers' mean is   in run 42)
+     valid wire, leaving the gate +37.8 ps             moved to an earlier ungated net of
+     of setup, and one more would break it.            its own clock. No separate port
+                                                       branch is built.
 R16  Flat timing takes the port budgets'     serious   Fixed. The flat check takes its     flat timing on run 41
      reference from the mean of the top's              reference from the top's own        (banks 6.6 to 8.4 ps
      and the banks' registers together,                registers. The top is balanced to   before the top's mean

@@ -92,6 +92,15 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 41   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
 41   mib_engine  routed, ECO, GDS,     -0.1      -0.1   +5.2    0         0       5,551    Closure of the top's timing and tree
                  whole sign-off run
+42   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+42   mib_engine  routed, ECO, GDS,     +8.5      0      +5.0    0         0       5,562    Closure of the top's timing and tree
+                 signed off
+43   mib_engine  wire rule ECO on run  -         -      -       0         12      -        Closure of the top's timing and tree
+                 41's routed top
+44   mib_engine  global route, unit    +2.4      -      -38.5   0         -       -        Idle power of the engine from sign-off
+                 gates, two levels                                                         runs
+45   mib_engine  global route, unit    +7.1      -      +5.0    0         -       -        Idle power of the engine from sign-off
+                 gates, one level                                                          runs
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -107,17 +116,18 @@ routed and signed off" show.
 ===============
 
 The latest database of each level is listed below, both built by one
-``make signoff`` from a clean checkout of 2f0d87e (run 41), with the
-figures of their whole sign-off runs. Run 41's top failed sign-off
-(setup -0.1 ps, and one clock gate moved below another by the tree
-stage, engine_closure.rst section 13); run 38's top (+10.1 ps, +4.6 ps,
-37,113 cells) is the last that passed every check but the clocks.
+``make signoff`` from a clean checkout of 4850835 (run 42), with the
+figures of their whole sign-off runs. Every check of both levels passed
+in run 42. Its top's verdict was SIGNOFF FAIL only on pending rows under
+which nothing failed any more; with those removed (5ee1367), the release
+runs on the same databases gave SIGNOFF PASS at both levels
+(engine_closure.rst, sections 14 and 16).
 
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 Level        Stage                WNS (ps)  TNS     Hold    Cells    SLVT   Utilization
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.36% of the partition
-mib_engine   routed, ECO, GDS     -0.1      -0.1    +5.2    37,160   -      -
+mib_engine   routed, ECO, GDS     +8.5      0       +5.0    37,273   445    -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
 The pictures of both levels are in images/.

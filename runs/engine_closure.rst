@@ -416,3 +416,96 @@ tree stage's twins. The top's idle power could not be measured:
 ``make targets-power-engine`` stopped with "the idle run failed", since
 the workload run fails on the final netlist. The bank's idle power
 (12.5%) and read latency passed as in run 38.
+
+14 Run 42 from a clean checkout
+===============================
+
+Run 42 is ``make -j2 JOBS=6 signoff`` in a clean clone of 4850835, one
+invocation with nothing pulled, which took 14,598 s and ended with status
+2. It carries the two mends of section 13. The bank's stages and figures
+equal those of runs 38 and 41: SIGNOFF PASS with 28 checks, setup +12.6
+ps, hold +14.7 ps.
+
+The top's tree stage repeated run 41's steps (97 leaves cut, one BUFx6f
+balance stage, the banks -2.1 ps from the top's registers at SS) up to
+the port register gates. Seven gates moved, each to an ungated net of its
+own clock, and the stage's check found the clock gates above all 7,435
+clock pins unchanged. The combiner 1 slot gate that run 41 moved below
+the crossbar's output gate went to ``clknet_leaf_2_clk``. Global route
+estimated +10.1 ps of setup and +5.0 ps of hold. Detailed route took 57
+minutes, peaked at 42.1 GB and ended with no violation.
+
+The ECO ran its two passes as listed below.
+
+=======  ======================  ======================  ======  ======  ======
+Pass     Before (setup, hold,    After (setup, hold,     Cells   Nets    Route
+         slew pins)              slew pins)              edited  routed  (s)
+=======  ======================  ======================  ======  ======  ======
+1        -16.5 ps, -11.0 ps, 2   -16.6 ps, +5.0 ps, 7    124     260     1,579
+2        -16.6 ps, +5.0 ps, 7    +13.3 ps, +5.0 ps, 0    1       2       791
+=======  ======================  ======================  ======  ======  ======
+
+The first pass repaired setup on the estimate, but its 117 hold buffers
+and reroutes took the margin again, as in run 41. The second pass met
+both.
+
+Sign-off of the top passed every item of every check. The run's verdict
+was SIGNOFF FAIL only because the pending rows of slack, rtl, equiv,
+gatesim, power and ir were still in signoff/pending, and sign-off fails a
+row under which nothing fails. Those rows were removed in 5ee1367, and
+the release run of section 16 gives the verdict on the same databases.
+The top's figures are listed below.
+
+==========================================  =========================
+Item                                        Run 42
+==========================================  =========================
+Setup, SS / hold, FF (functional)           +8.5 ps / +5.0 ps
+Setup, TT and FF                            +154.2 ps, +230.5 ps
+Clock-pin slew, TT                          36.0 ps, 0 of 7,235 over
+Port register skew, SS / TT / FF            28.1 / 23.7 / 21.1 ps
+``mgmt_clk`` port register skew, SS         4.1 ps
+Static IR drop                              1.31%
+Power, workload (TT)                        73.09 mW
+Cell area                                   5,561.7 um2
+==========================================  =========================
+
+The project's checks gave the following. Flat timing passed in both
+modes at SS, TT and FF (functional setup +12.4 ps and hold +8.3 ps at SS,
+hold +5.0 ps at FF), and every bank hop met. The SLVT shares (0.08% and
+1.19%), the bank's utilization, the channels, the scan shift through all
+chains, the bank's idle power (12.5%) and read latency (6 cycles) passed.
+Two failed:
+
+- The slew at every clock tree pin of the top: 8 of 9,989 pins over 70
+  ps at SS. The trunk inputs read 162.6 ps (``clk``, ``wire3868/A``) and
+  156.5 ps (``mgmt_clk``, ``wire3867/A``); the other six are tree buffer
+  inputs at 70.8 to 93.7 ps, three of them fed by twins.
+- Idle power: 25.7% for the engine (idle 5.170 mW, workload 20.130 mW,
+  TT) and 38.4% for the top alone (idle 3.938 mW, workload 10.258 mW).
+  The top's clock nets draw 2.080 mW at idle, its status data paths
+  0.732 mW and its other registers 0.878 mW.
+
+15 Run 43: a wire rule on the trunk inputs
+==========================================
+
+Run 43 tried a non-default rule on the two port wires of run 41's routed
+top, as an ECO on a copy of its database: the nets ``clk`` and
+``mgmt_clk`` got twice the width and twice the spacing on M4 to M7, lost
+their wires and were routed again.
+
+===========================  ===================  ===================
+Item                         Run 41               Run 43
+===========================  ===================  ===================
+``wire3867/A`` (mgmt_clk)    198.8 ps             149.6 ps
+``wire3868/A`` (clk)         160.3 ps             158.6 ps
+Router violations left       0                    12 after 8 passes
+===========================  ===================  ===================
+
+The router kept both wires on M5, where the wider wire gained about as
+much area capacitance as it shed in coupling, and every violation left
+was "Rect Only" on M5 at the wires' jogs near the pins. A trial with
+three times the width and spacing was stopped for memory beside run 42.
+The rule is not in the flow. Neither input comes near 70 ps with a
+driver at the port and 130 um of M5 up a channel with no rows, so the
+next step is a repeater site at the mouth of the south channel, which is
+a floorplan change.

@@ -25,15 +25,16 @@ mib_engine,bench_idle_start_ns,10597
 mib_engine,bench_stall_cycles,0
 mib_engine,bench_workload_end_ns,9838
 mib_engine,bench_workload_start_ns,598
-mib_engine,cell_area_um2,5550.5
+mib_engine,cell_area_um2,5561.7
 mib_engine,core_area_um2,92050.9
 mib_engine,die_area_um2,92173
 mib_engine,excepted_endpoints,304
 mib_engine,exceptions,7
-mib_engine,hold_slack_ns,0.005218
+mib_engine,hold_slack_ns,0.005041
 mib_engine,max_delays_ns,1
 mib_engine,period_ns,1
-mib_engine,setup_slack_ns,-0.000109
+mib_engine,power_mw,73.0871
+mib_engine,setup_slack_ns,0.008484
 mib_engine,synth_cells,34656
 mib_engine,timed_endpoints,31136
-mib_engine,wire_length_um,306797
+mib_engine,wire_length_um,307142
