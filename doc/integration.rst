@@ -84,10 +84,11 @@ The constraints drive both clock ports with a BUFx4 RVT cell, as every
 input. Each clock wire runs 130 um up the south channel, which holds no
 cell, to the first trunk buffer. In run 38 the ``clk`` wire carried 2.58
 kOhm and 10.6 fF and the ``mgmt_clk`` wire, which runs beside the west
-bank's edge, 2.64 kOhm and 16.5 fF. The first buffer's input read 70.0
-ps and 130.6 ps at SS, at or over the flow's own 70 ps limit on tree
-pins; sign-off does not judge that pin. With other drivers in the same
-layout, STA gives the figures below at SS.
+bank's edge, 2.64 kOhm and 16.5 fF. In run 42 the first buffer's input
+read 162.6 ps (``clk``) and 156.5 ps (``mgmt_clk``) at SS, over the
+flow's own 70 ps limit on tree pins; sign-off does not judge that pin.
+With other drivers in the layout of run 38, STA gives the figures below
+at SS.
 
 ===================  ===================  ==================
 Driver at the port   ``clk`` (ps)         ``mgmt_clk`` (ps)
@@ -98,9 +99,9 @@ BUFx8                53.1                 107.1
 BUFx12f              45.8                 98.0
 ===================  ===================  ==================
 
-The top's timing holds with the modelled BUFx4. ``mgmt_clk`` stays over
-the flow's limit with any driver until its wire moves away from the
-bank's edge.
+The top's timing holds with the modelled BUFx4. In run 38 ``mgmt_clk``
+stayed over the flow's limit with any driver, since its wire runs beside
+the bank's edge.
 
 2.2 Insertion delay and skew
 ----------------------------
@@ -110,7 +111,7 @@ mean, the earliest and the latest over the registers of each level. SRAM
 clock pins and clock gates are left out. The bank alone is timed from its
 own ``clk`` pin. The top and the banks in place are timed flat from the
 die pin, with the routed bank at every instance of the routed top. All
-figures are of run 38.
+figures are of run 42.
 
 ==================  =======  ==============  ==============  ==============
 Registers           Corner   Mean (ps)       Range (ps)      Spread (ps)
@@ -118,16 +119,16 @@ Registers           Corner   Mean (ps)       Range (ps)      Spread (ps)
 bank alone          SS       281.0           266.6 to 319.4  52.7
 bank alone          TT       205.1           194.4 to 230.9  36.5
 bank alone          FF       163.9           155.2 to 182.2  27.1
-top, own registers  SS       446.2           392.1 to 533.7  141.6
-top, own registers  TT       330.2           290.0 to 387.5  97.5
-top, own registers  FF       266.2           234.1 to 306.3  72.2
-banks in place      SS       399.8 to 404.2  385.4 to 442.5  52.8
-banks in place      TT       300.7 to 304.8  290.0 to 330.6  36.6
-banks in place      FF       247.0 to 250.9  238.2 to 269.3  27.2
+top, own registers  SS       452.7           404.8 to 556.4  151.7
+top, own registers  TT       340.3           305.0 to 407.5  102.5
+top, own registers  FF       278.9           250.4 to 325.9  75.5
+banks in place      SS       445.8 to 447.8  431.4 to 486.2  52.7
+banks in place      TT       333.3 to 335.4  322.6 to 361.2  36.5
+banks in place      FF       272.1 to 274.1  263.3 to 292.4  27.1
 ==================  =======  ==============  ==============  ==============
 
 ``mgmt_clk`` reaches the 72 port registers of the management side with a
-mean of 205.4 ps at SS, 153.9 ps at TT and 127.1 ps at FF (run 38,
+mean of 213.3 ps at SS, 161.3 ps at TT and 134.4 ps at FF (run 42,
 sign-off's port register figures).
 
 2.3 Balancing the top to the banks
@@ -143,11 +144,11 @@ bank side at SS. The bank side is taken as the arrival at the bank pin
 plus the mean latency of the bank's registers from its pin (253.2 ps at
 SS), which the bank's view stage writes beside each timing view.
 
-In run 41 one BUFx6f stage was added, and flat timing of the routed
-layout puts the mean arrival at each bank's registers 6.6 to 8.4 ps
-before that at the top's registers at SS (446.4 to 448.2 ps against
-454.8 ps) and 6.2 to 8.0 ps before it at FF (272.3 to 274.1 ps against
-280.3 ps). In run 38, balanced to the bank's latest register instead,
+In run 42 one BUFx6f stage was added, and flat timing of the routed
+layout puts the mean arrival at each bank's registers 4.9 to 6.9 ps
+before that at the top's registers at SS (445.8 to 447.8 ps against
+452.7 ps) and 4.8 to 6.8 ps before it at FF (272.1 to 274.1 ps against
+278.9 ps). In run 38, balanced to the bank's latest register instead,
 the banks lay 42.0 to 46.4 ps early at SS. A new bank view with a
 different insertion delay needs the top's clock tree to be rebuilt.
 
@@ -232,7 +233,7 @@ database to build/handoff/LEVEL/LEVEL.pins.tsv, one row per pin with its
 edge, order, direction, layer and position, and a summary by edge and
 interface to LEVEL.pin_summary.tsv. Positions are pin centres in um from
 the south-west corner, along x on the north and south edges and along y
-on the east and west edges. The tables below are of runs 32 and 35.
+on the east and west edges. The tables below are of run 42.
 
 5.1 mib_engine
 --------------
@@ -330,8 +331,8 @@ FIFO SRAM, both estimates.
 ==========  =====  ===============================  ====  ===================
 Level       Share  Measured                         Run   Fed from
 ==========  =====  ===============================  ====  ===================
-mib_bank    0.4%   0.12%                            32    its M5 supply pins
-mib_engine  1.6%   1.31% on VDD, 1.29% on VSS       35    the bumps
+mib_bank    0.4%   0.12%                            42    its M5 supply pins
+mib_engine  1.6%   1.31% on VDD, 1.29% on VSS       42    the bumps
 ==========  =====  ===============================  ====  ===================
 
 7 Scan
@@ -385,15 +386,19 @@ The state of each level is listed below.
 ==========  ==================  ====  =============================================
 Level       Verdict             Run   Open
 ==========  ==================  ====  =============================================
-mib_bank    SIGNOFF PASS        32    none
-mib_engine  not signed off      35    setup -4.4 ps at SS on the top's own paths,
-                                      clock-pin slew 86.3 ps at TT (limit 60),
-                                      port-register skew 66.6 ps at SS (limit 50),
-                                      18 pins over the slew limit, idle power not
-                                      measured
+mib_bank    SIGNOFF PASS        42    none
+mib_engine  SIGNOFF PASS        42    idle power 25.7% of the workload's for the
+                                      engine and 38.4% for the top alone (limit
+                                      15%), 8 of 9,989 clock tree pins over the
+                                      flow's 70 ps at SS (worst 162.6 ps at the
+                                      ``clk`` trunk input)
 ==========  ==================  ====  =============================================
 
-Both levels were rebuilt from a clean checkout with ``make signoff``. Flat
-timing across both levels meets hold and misses setup by the same 4.4 ps
-on the top's own paths. Every hop into and out of the banks meets setup
-and hold. signoff/pending lists each open item with its figure.
+Both levels were rebuilt from a clean checkout of 4850835 with ``make
+signoff`` (run 42), and every check of both sign-off runs passed. The
+top's verdict read SIGNOFF FAIL only on pending rows with nothing left
+under them, which release 1.0 removes, and both levels are signed off
+in release 1.0. Flat timing across both levels meets setup and hold in
+both modes at SS, TT and FF (functional setup +12.4 ps and hold +8.3 ps
+at SS, hold +5.0 ps at FF). Every hop into and out of the banks meets
+setup and hold. signoff/pending lists each open item with its figure.

@@ -951,8 +951,8 @@ control state, the ungated trunk of the tree and the clock gates.
 ==============
 
 The requirements name four risks of this floorplan. Each is answered
-below with figures from the routed layouts of both levels in run 38
-(the bank's equal those of run 32). The scripts ``risks_wires.tcl``, ``risks_hop.tcl`` and
+below with figures from the routed layouts of both levels in run 42
+(the bank's equal those of runs 32 and 38). The scripts ``risks_wires.tcl``, ``risks_hop.tcl`` and
 ``risks_bank.tcl`` under scripts/handoff/ measure them (``make handoff-risks``).
 
 14.1 Buses from the spine
@@ -970,19 +970,19 @@ and layers are listed below.
 ========  =====  ===================  =========  =======  ===============================
 Instance  Bus    Longest bit (um)     Mean (um)  Buffers  Layers, share of length
 ========  =====  ===================  =========  =======  ===============================
-u_bank0   delta  78.3 (bit 128)       19.8       0        M2 to M6, 43% on M4
-u_bank0   rsp    102.0 (bit 48)       67.7       0        M2 to M7, 48% on M5
-u_bank1   delta  86.2 (bit 8)         11.5       0        M2 to M6, 47% on M3
-u_bank1   rsp    112.4 (bit 60)       70.5       0        M2 to M7, 43% on M5
-u_bank2   delta  87.2 (bit 152)       12.9       0        M2 to M6, 36% on M3
-u_bank2   rsp    62.4 (bit 24)        30.5       0        M2 to M7, 46% on M4
-u_bank3   delta  79.8 (bit 78)        14.5       0        M2 to M7, 43% on M3
-u_bank3   rsp    75.7 (bit 60)        33.0       0        M2 to M7, 51% on M4
+u_bank0   delta  77.0 (bit 128)       19.4       0        M2 to M6, 44% on M4
+u_bank0   rsp    101.9 (bit 48)       67.7       0        M2 to M7, 47% on M5
+u_bank1   delta  86.4 (bit 8)         11.5       0        M2 to M6, 48% on M3
+u_bank1   rsp    112.4 (bit 60)       70.5       0        M2 to M7, 40% on M5
+u_bank2   delta  84.2 (bit 152)       12.9       0        M2 to M7, 37% on M3
+u_bank2   rsp    62.2 (bit 48)        30.4       0        M2 to M7, 53% on M4
+u_bank3   delta  68.9 (bit 78)        14.3       0        M2 to M6, 44% on M3
+u_bank3   rsp    75.4 (bit 60)        33.0       0        M2 to M7, 58% on M4
 ========  =====  ===================  =========  =======  ===============================
 
 Every bit stays on the top's signal layers. The worst bit of each bus
-meets setup at SS by at least 379.9 ps and hold at FF by at least
-5.1 ps. The slack of each bank is given in section 14.2.
+meets setup at SS by at least 384.0 ps and hold at FF by at least
+16.2 ps. The slack of each bank is given in section 14.2.
 
 14.2 Crossbar hop
 -----------------
@@ -997,22 +997,25 @@ each group.
 Instance   Delta in (ps)    Request in (ps)  Credit out (ps)  Return out (ps)
            setup, hold      setup, hold      setup, hold      setup, hold
 =========  ===============  ===============  ===============  ===============
-u_bank0    434.0, 59.6      408.8, 115.0     692.6, 28.3      451.7, 16.1
-u_bank1    379.9, 66.8      406.8, 122.7     700.2, 16.2      419.2, 33.6
-u_bank2    467.1, 62.6      408.5, 117.5     676.2, 13.7      460.7, 5.1
-u_bank3    417.5, 73.7      404.6, 122.5     685.4, 16.5      439.1, 18.4
+u_bank0    468.0, 49.5      459.7, 104.8     663.4, 20.1      411.4, 27.1
+u_bank1    464.8, 70.1      458.6, 108.8     656.1, 32.1      384.0, 47.0
+u_bank2    447.4, 54.2      459.2, 104.7     638.6, 25.0      427.4, 16.2
+u_bank3    447.6, 66.8      455.7, 88.3      681.8, 23.6      407.6, 31.7
 =========  ===============  ===============  ===============  ===============
 
-The four placements differ by at most 87 ps of setup in any group. The
-tightest setup is the delta bus of ``u_bank1`` (``delta_valid``), and
-the tightest hold is the return bus of ``u_bank2`` (``rsp_data[38]``).
-The mean clock arrival at each bank's registers lies 42.0 to 46.4 ps
-before that at the top's registers at SS (top 446.2 ps), and 15.3 to
-19.2 ps before it at FF. Section 13.1 allows about 20 ps for this
-residual, so at SS it is exceeded. The top's tree balances the bank
-pins to the greatest clock tree path of the bank's view, which ends at
-its latest register, 38 ps after the mean of its registers at SS (run
-35 read +9.3 to +19.1 ps, on views without wire delay).
+The four placements differ by at most 43 ps of setup in any group. The
+tightest setup is the return bus of ``u_bank1`` (``rsp_valid``), and
+the tightest hold is the return bus of ``u_bank2`` (``rsp_data[5]``).
+The mean clock arrival at each bank's registers lies 4.9 to 6.9 ps
+before that at the top's registers at SS (top 452.7 ps), and 4.8 to
+6.8 ps before it at FF. Section 13.1 allows about 20 ps for this
+residual, and both corners are within it. The top's tree balances the
+bank pins to the mean arrival at the bank's registers from its pin
+(253.2 ps at SS), which the bank's view stage writes. Run 38 balanced
+them to the greatest clock tree path of the bank's view, which ends at
+its latest register 38 ps after the mean, and left the banks 42.0 to
+46.4 ps early at SS (run 35 read +9.3 to +19.1 ps, on views without
+wire delay).
 
 14.3 Row forwarding loop
 ------------------------
@@ -1020,7 +1023,7 @@ its latest register, 38 ps after the mean of its registers at SS (run
 The loop runs from each slot's sum register through the forwarding select
 into its current-row register, and from there through the 56-bit add
 back into the sum register. Both legs are one cycle, and 12,706 cells
-lie on them, the 2,080 registers included. Their slack in the bank of run 38 is listed below.
+lie on them, the 2,080 registers included. Their slack in the bank of run 42 is listed below.
 
 =======================  ==============  =============
 Leg                      Setup at SS     Hold at FF
@@ -1042,7 +1045,7 @@ Every SRAM clock pin has its own clock gate, so the tree reaches the
 twenty macros only through gates that stay closed while a macro has no
 access. The free-running trunk, the clock gates and the flops on the free
 branch still run with every stream idle. The standard-cell power of the
-bank of run 38 at TT (``make targets-power-bank``) is listed below.
+bank of run 42 at TT (``make targets-power-bank``) is listed below.
 
 ==================  ==============  ===========
 Group               Workload (mW)   Idle (mW)
@@ -1058,26 +1061,26 @@ power, so the tree alone takes 9.4 points of the 15% allowed. The bank
 meets the target at 12.5%.
 
 At the top, ``make targets-power-engine`` measures the routed netlist
-of run 38 with sign-off's power check over the bench's idle and workload
+of run 42 with sign-off's power check over the bench's idle and workload
 windows. The figures at TT are listed below, the banks counted as four
 copies of the bank's own figures.
 
 ==========================  ==============  ===========  ===========
 Part                        Workload (mW)   Idle (mW)    Idle share
 ==========================  ==============  ===========  ===========
-top alone                   10.022          3.786        37.8%
-top, clock nets             3.238           1.806        -
-engine (top and 4 banks)    19.894          5.018        25.2%
-engine, clock nets          6.438           2.730        -
+top alone                   10.258          3.938        38.4%
+top, clock nets             3.598           2.080        -
+engine (top and 4 banks)    20.130          5.170        25.7%
+engine, clock nets          6.798           3.004        -
 ==========================  ==============  ===========  ===========
 
-The clock nets alone draw 13.7% of the engine's workload power with
+The clock nets alone draw 14.9% of the engine's workload power with
 every stream idle, so the tree to the twenty macros and the top's free
-branch leave 1.3 points of the 15% for every other cell. The engine
+branch leave 0.1 points of the 15% for every other cell. The engine
 misses the target. Of the top's idle power, the input buffers and hold
-buffers on the status data paths take 0.848 mW (the bench drives random
+buffers on the status data paths take 0.732 mW (the bench drives random
 data on idle status pins), their registers 0.210 mW, and the top's
-ungated control registers 0.883 mW. In run 35 the delay chains of the
+ungated control registers 0.878 mW. In run 35 the delay chains of the
 tree builder took 0.452 mW of the clock nets' share.
 
 14.5 Planned size
@@ -1088,13 +1091,13 @@ of 17,000. The combiners took 22,584 of them. Their 128 slot accumulators
 (32 in each combiner, for 16 class, 8 priority and 8 queue slots) took
 13,824 cells, which is about the whole difference. Each holds a 4-bit
 frame and a 14-bit octet accumulator, a copy of both in the output
-buffer, and its own clock gate. The top of run 38 synthesizes to 34,656
+buffer, and its own clock gate. The top of run 42 synthesizes to 34,656
 cells, of which 29,636 are logic cells without buffers and ties. The
 top is therefore planned at 35,000 cells, and both levels together at
 4 x 24,000 + 35,000 = 131,000 cells at synthesis.
 
-The routed layouts of run 38 hold 4 x 27,892 + 37,113 = 148,681
+The routed layouts of run 42 hold 4 x 27,892 + 37,273 = 148,841
 standard cells and 20 SRAMs, 32% over the 113,000 cells of the
 requirements. The clock trees, hold buffers and repair buffers add 20%
-to the bank and 7% to the top over their synthesized 23,188 and 34,656
+to the bank and 8% to the top over their synthesized 23,188 and 34,656
 cells.
