@@ -472,6 +472,37 @@ on ``scan_en``. Wide data registers and every SRAM clock pin are gated by
 their valid. Control state either stays on the ungated clock or has the
 synchronized reset and the sweep in its gate enable.
 
+At the top, the control state of each unit sits behind a unit gate of
+its own, which is open while the unit can change state and during the
+synchronized core reset. Every term of a unit enable is a register, so
+no enable waits for a status port. The unit gates are listed below.
+
+===================  ========================================  ===============================
+Unit                 Gate open on                              Registers behind the gate
+===================  ========================================  ===============================
+Intake               reset, engine not up, a held vector,      write grant, write and read
+                     a nonzero fill                            pointers, fill
+Combiner             reset, engine not up, a nonzero fill in   every register of the unit,
+                     its intake, a complete batch, a valid     with its slot, move and vector
+                     buffer                                    gates below the unit gate
+Crossbar output      reset, fewer than 3 credits, a request    credits, last grant, delta
+                                                               valid, bank up
+Register port, core  reset, engine not up, a request seen,     request valid, busy, done
+                     busy, done
+===================  ========================================  ===============================
+
+Fewer than 3 credits covers the bank's sweep, since the bank returns its
+credits only when the sweep ends. The status input gates, the FIFO SRAM
+gates and the gates of the crossbar's delta registers and of the
+register port's request and return registers stay on the free clock, so
+every port and hop register is one gate deep. The intakes' held flags and
+ready registers must see an arriving valid in its own cycle and stay on
+the free clock, with the reset and request synchronizers (37 registers).
+Every status data bit is ANDed with its stream's valid at the intake
+input, ahead of the input register. The hold cells of these paths must
+lie behind the mask (design review R19), so that an idle data pin
+toggles only its input buffer.
+
 9 Sizing
 ========
 
@@ -943,9 +974,13 @@ kept for the correction path of B2 and for the adder loop through the row
 forwarding, which no added stage can break.
 
 Standard-cell power with all sixteen streams idle must stay within 15% of
-its value under the sustained workload. Every SRAM clock and every wide
-data register is gated by its valid, so an idle engine clocks mainly its
-control state, the ungated trunk of the tree and the clock gates.
+its value under the sustained workload. Every SRAM clock, every wide data
+register and the control state of every top unit are gated (section 8),
+so an idle top clocks only the trunk of its tree with its delay stages,
+the gates on the free clock, the intakes' held and ready registers and
+the synchronizers, and its status data pins toggle only their input
+buffers. The status data masks lower the workload figure too, since the
+MACs may drive any data between vectors.
 
 14 Known risks
 ==============

@@ -13,6 +13,7 @@ module mib_combiner
 ) (
   input  logic                                        clk,
   input  logic                                        reset,
+  input  logic                                        engine_up,
   input  logic                                        scan_en,
 
   input  logic [STREAMS_PER_IN-1:0][POINTER_BITS-1:0] fill,
@@ -66,6 +67,27 @@ module mib_combiner
   logic [STREAM_BITS-1:0]  buffer_stream;
 
   // ---------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------
+  // Every register of the combiner, the slot and buffer gates included,
+  // runs on this clock. A vector stays in its stream's fill until it is
+  // popped or read again, so the fill term covers the reader, the SRAM
+  // read and the vector register. The age timers clear one cycle after
+  // the last pop of their stream, and that pop closes a batch, so
+  // complete holds the gate open for them.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = reset | ~engine_up | (|fill) | complete | buffer_valid;
+
+  mib_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------
   // Accumulate stage
   // ---------------------------------------------------------------
   logic freeze;
@@ -94,7 +116,7 @@ module mib_combiner
   end
 
   mib_combiner_delta u_delta (
-    .clk          (clk),
+    .clk          (unit_clk),
     .reset        (reset),
     .scan_en      (scan_en),
     .freeze       (freeze),
@@ -161,7 +183,7 @@ module mib_combiner
   // ---------------------------------------------------------------
   // Control registers
   // ---------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       last_select  <= '0;
       read_active  <= 1'b0;
@@ -207,7 +229,7 @@ module mib_combiner
   // ---------------------------------------------------------------
   // Reader, tag and stream registers
   // ---------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start) begin
       read_stream <= select_stream;
       read_offset <= read_pointer[select_stream];
@@ -250,7 +272,7 @@ module mib_combiner
   logic vector_clk;
 
   mib_clock_gate u_vector_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_valid & ~freeze),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
@@ -266,7 +288,7 @@ module mib_combiner
   // A timer stops at the flush limit, and a selected or empty stream
   // restarts it at zero.
   for (genvar stream = 0; stream < STREAMS_PER_IN; stream++) begin : g_timer
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (reset || fill[stream] == '0 || (start && select_stream == STREAM_BITS'(stream))) begin
         timer[stream] <= '0;
       end else if (!timer[stream][TIMER_BITS-1]) begin

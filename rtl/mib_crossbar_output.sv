@@ -46,11 +46,30 @@ module mib_crossbar_output
   assign send = |grant;
 
   // ---------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------
+  // A credit comes back only while the counter is below full, and the
+  // counter stays below full from reset until the sweep has returned all
+  // three and after every send, so the gate needs no term from the
+  // bank's credit port or the output valid.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = reset | (credits != CREDIT_BITS'(CREDITS)) | (|request);
+
+  mib_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------
   // Credits and output valid
   // ---------------------------------------------------------------
   // The bank's credit enters the counter without a register, so the
   // credit loop stays within the depth of the bank queue.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       credits     <= '0;
       last_grant  <= '0;

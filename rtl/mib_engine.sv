@@ -162,6 +162,7 @@ module mib_engine
   mib_combiner #(.INDEX(0)) u_combiner0 (
     .clk          (clk),
     .reset        (core_reset),
+    .engine_up    (engine_up),
     .scan_en      (scan_en),
     .fill         (fill[0]),
     .read_pointer (read_pointer[0]),
@@ -179,6 +180,7 @@ module mib_engine
   mib_combiner #(.INDEX(1)) u_combiner1 (
     .clk          (clk),
     .reset        (core_reset),
+    .engine_up    (engine_up),
     .scan_en      (scan_en),
     .fill         (fill[1]),
     .read_pointer (read_pointer[1]),
@@ -196,6 +198,7 @@ module mib_engine
   mib_combiner #(.INDEX(2)) u_combiner2 (
     .clk          (clk),
     .reset        (core_reset),
+    .engine_up    (engine_up),
     .scan_en      (scan_en),
     .fill         (fill[2]),
     .read_pointer (read_pointer[2]),
@@ -213,6 +216,7 @@ module mib_engine
   mib_combiner #(.INDEX(3)) u_combiner3 (
     .clk          (clk),
     .reset        (core_reset),
+    .engine_up    (engine_up),
     .scan_en      (scan_en),
     .fill         (fill[3]),
     .read_pointer (read_pointer[3]),

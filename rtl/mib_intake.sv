@@ -40,7 +40,12 @@ module mib_intake
     localparam int RESERVED_MSB = RESERVED_LSB + RESERVED_BITS - 1;
     localparam int KIND3        = ERRORS_LSB + ERRORS_BITS - 1;
 
+    logic [VECTOR_BITS-1:0] status_masked;
     logic [VECTOR_BITS-1:0] vector;
+
+    // The MACs drive arbitrary data while valid is low. Masking it at the
+    // pin keeps the hold cells and the register's D pins quiet then.
+    assign status_masked = status_data[stream*VECTOR_BITS +: VECTOR_BITS] & {VECTOR_BITS{status_valid[stream]}};
 
     mib_clock_gate u_input_gate (
       .clk         (clk),
@@ -50,7 +55,7 @@ module mib_intake
     );
 
     always_ff @(posedge input_clk[stream]) begin
-      vector <= status_data[stream*VECTOR_BITS +: VECTOR_BITS];
+      vector <= status_masked;
     end
 
     // Nonzero reserved bits are stored as error kind 3, so the FIFO
@@ -105,17 +110,45 @@ module mib_intake
   );
 
   // ---------------------------------------------------------------
-  // Pointers and fill
+  // Held flags
   // ---------------------------------------------------------------
+  // The held flags take an arriving vector in its own cycle, so they
+  // stay on the free clock and the unit gate needs no port term.
   always_ff @(posedge clk) begin
     if (reset) begin
-      held          <= '0;
+      held <= '0;
+    end else begin
+      held <= capture | (held & ~grant);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------
+  // A pop needs a word in the FIFO, so the pointers and fill change only
+  // while a vector is held or some fill is nonzero.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = reset | ~engine_up | (|held) | (|fill);
+
+  mib_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------
+  // Pointers and fill
+  // ---------------------------------------------------------------
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
       last_grant    <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
       fill          <= '0;
     end else begin
-      held <= capture | (held & ~grant);
       if (write_enable) begin
         last_grant <= grant_stream;
       end

@@ -59,11 +59,28 @@ module mib_regport_core
   end
 
   // ---------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------
+  // A management reset can drop the request level while a bank access
+  // is in flight, so busy holds the gate open until its response.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = reset | ~engine_up | request_seen | busy | done;
+
+  mib_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------
   // Handshake state
   // ---------------------------------------------------------------
   // A response that arrives after the request level has fallen raises
   // no done, since the management side no longer waits for it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       req_valid <= '0;
       busy      <= 1'b0;
