@@ -904,6 +904,147 @@ module mib_engine_tb;
     final_readout(0, 15);
   endtask
 
+  // ===============================================================
+  // Count visibility
+  // ===============================================================
+  // One vector alone on a quiet stream, after a whole batch when asked,
+  // and a read of its octet counter raised offset cycles after its
+  // transfer. Counted is set when the read included the vector. The
+  // stream is then left quiet for the 512 cycles after which every
+  // accepted vector must be counted, and read again.
+  task automatic visibility_trial(int stream, int offset, bit after_batch, output bit counted);
+    logic [47:0] vector;
+    logic [55:0] without_vector;
+    logic [55:0] with_vector;
+    logic [55:0] data;
+    bit          error;
+    longint      ack_edge;
+    int          lead;
+    longint      read_edge;
+    longint      transfer_edge;
+
+    without_vector = current_value(counter_of(1, stream, 0));
+    @(negedge mgmt_clk);
+    lead          = (offset + (after_batch ? 300 : 40)) / 4 + 1;
+    read_edge     = longint'($floor(($realtime + lead * mgmt_period) / core_period + 0.5));
+    transfer_edge = read_edge - offset;
+    if (after_batch)
+      for (int index = 0; index < BATCH_MAX; index++) begin
+        vector = random_vector();
+        without_vector = without_vector + increment_of(vector, 1, 0);
+        append_vector(stream, vector, 6, transfer_edge - 250);
+      end
+    vector      = random_vector();
+    with_vector = without_vector + increment_of(vector, 1, 0);
+    append_vector(stream, vector, 0, transfer_edge);
+
+    repeat (lead) @(negedge mgmt_clk);
+    host_idle_time = $realtime;
+    reg_access(address_of(1, stream, 0), 1'b0, data, error, ack_edge, 0);
+    if (stream_last[stream] != transfer_edge)
+      fail($sformatf("lone vector transferred at %0d, planned %0d", stream_last[stream], transfer_edge));
+    counted = (data === with_vector);
+    if ((data !== without_vector && data !== with_vector) || error)
+      fail($sformatf("stream %0d, read %0d cycles after a lone vector: %0d error %0d, expected %0d or %0d",
+                     stream, offset, data, error, without_vector, with_vector));
+
+    while (cycle < transfer_edge + 512)
+      @(negedge clk);
+    exact_read(1, stream, 0, 1'b0, with_vector, 1'b0, "lone vector, 512 cycles after its transfer");
+  endtask
+
+  // Every stream ends with a partial batch, which only the flush limit
+  // sends on. Each stream is read once it has been quiet for 512 cycles,
+  // in the order of their last transfers.
+  task automatic quiet_streams_round(int spacing);
+    logic [47:0] last_vector [0:STREAM_COUNT-1];
+    int          order       [0:STREAM_COUNT-1];
+    longint      base;
+    int          count;
+    int          bank;
+    int          slot;
+    int          stream;
+
+    base = cycle + 8;
+    for (int index = 0; index < STREAM_COUNT; index++) begin
+      count = 1 + (3 * index + spacing) % (BATCH_MAX - 1);
+      for (int step = 0; step < count; step++) begin
+        last_vector[index] = random_vector();
+        append_vector(index, last_vector[index], $urandom_range(7, 6), base + index * spacing);
+      end
+    end
+    wait_streams_done(2000);
+
+    for (int index = 0; index < STREAM_COUNT; index++)
+      order[index] = index;
+    for (int index = 1; index < STREAM_COUNT; index++)
+      for (int place = index; place > 0 && stream_last[order[place]] < stream_last[order[place - 1]]; place--) begin
+        stream           = order[place];
+        order[place]     = order[place - 1];
+        order[place - 1] = stream;
+      end
+
+    for (int index = 0; index < STREAM_COUNT; index++) begin
+      stream = order[index];
+      bank   = (stream + spacing) % 4;
+      case (bank)
+        2:       slot = 2 * last_vector[stream][PRIORITY_LSB +: PRIORITY_BITS] + 1;
+        3:       slot = 2 * last_vector[stream][QUEUE_LSB +: QUEUE_BITS];
+        default: slot = 0;
+      endcase
+      if (slot >= SLOTS)
+        slot = 1;
+      while (cycle < stream_last[stream] + 512)
+        @(negedge clk);
+      exact_read(bank, stream, slot, stream % 2, current_value(counter_of(bank, stream, slot)), 1'b0,
+                 "partial batch, 512 cycles after the stream's last transfer");
+    end
+  endtask
+
+  // A lone vector waits for the flush limit, so a read raised at half
+  // that limit must miss it, and one raised 512 cycles after its transfer
+  // must see it. Bisection between the two finds the first offset that
+  // sees it. The age timer starts again from zero after a whole batch, so
+  // the same offset holds there, within two cycles either way for the
+  // bank's two-cycle frame.
+  task automatic check_visibility();
+    int stream;
+    int low;
+    int high;
+    int middle;
+    bit counted;
+
+    use_file_totals = 1'b0;
+    stream          = 9;
+    low             = FLUSH_LIMIT / 2;
+    high            = 512;
+    visibility_trial(stream, high, 1'b0, counted);
+    if (!counted)
+      fail("lone vector not counted by a read raised 512 cycles after its transfer");
+    visibility_trial(stream, low, 1'b0, counted);
+    if (counted)
+      fail($sformatf("lone vector counted by a read raised %0d cycles after its transfer", low));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      visibility_trial(stream, middle, 1'b0, counted);
+      if (counted)
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("lone vector first counted by a read raised %0d cycles after its transfer", high);
+
+    visibility_trial(stream, high - 3, 1'b1, counted);
+    if (counted)
+      fail($sformatf("lone vector after a whole batch counted at offset %0d, %0d alone", high - 3, high));
+    visibility_trial(stream, high + 2, 1'b1, counted);
+    if (!counted)
+      fail($sformatf("lone vector after a whole batch not counted at offset %0d, %0d alone", high + 2, high));
+
+    quiet_streams_round(0);
+    quiet_streams_round(29);
+  endtask
+
   task automatic test_idle();
     logic [55:0] first_values [0:63];
     logic [55:0] data;
@@ -934,6 +1075,8 @@ module mib_engine_tb;
         fail($sformatf("address %03x changed across the idle window, %0d to %0d",
                        address_of(index % 4, index / 4, (index * 7) % SLOTS), first_values[index], data));
     end
+
+    check_visibility();
     final_readout(0, 15);
   endtask
 
@@ -1437,7 +1580,8 @@ module mib_engine_tb;
 
   // Management reset of minimum length at edge offset of an access. A
   // holding host keeps its request across the reset, the other drops it
-  // and raises a new one in the first cycle after the reset.
+  // and raises a new one in the first cycle after the reset. A negative
+  // offset raises the request that many edges after the reset falls.
   task automatic mgmt_reset_in_access(int offset, bit hold, bit clear, int start);
     int          first;
     int          second;
@@ -1456,6 +1600,12 @@ module mib_engine_tb;
     @(negedge mgmt_clk);
     while (reg_ack !== 1'b0)
       @(negedge mgmt_clk);
+    if (offset < 0) begin
+      mgmt_rst_n = 1'b0;
+      reset_m    = mgmt_cycle + 1;
+      reset_q    = -1;
+      repeat (-offset) @(negedge mgmt_clk);
+    end
     reg_addr        = address_of(first / 256, (first / 16) % 16, first % 16);
     reg_clear       = clear;
     reg_req         = 1'b1;
@@ -1472,12 +1622,14 @@ module mib_engine_tb;
     end
 
     // Reset, with the host watching
-    mgmt_rst_n = 1'b0;
-    reset_m    = mgmt_cycle + 1;
-    reset_q    = -1;
+    if (offset >= 0) begin
+      mgmt_rst_n = 1'b0;
+      reset_m    = mgmt_cycle + 1;
+      reset_q    = -1;
+    end
     if (!hold)
       reg_req = 1'b0;
-    for (int step = 0; step < 8; step++) begin
+    for (int step = (offset < 0) ? -offset : 0; step < 8; step++) begin
       @(negedge mgmt_clk);
       if (reg_req && reg_ack === 1'b1) begin
         acked = 1'b1;
@@ -1539,7 +1691,13 @@ module mib_engine_tb;
     start_traffic(up_cycle);
     idle(800);
 
+    // A request raised up to M+2 can reach the core side and lose its
+    // level there while the bank access is in flight.
     mgmt_period = 4.013;
+    for (int offset = -3; offset < 0; offset++) begin
+      mgmt_reset_in_access(offset, 1'b1, 1'b0, 70 - offset);
+      mgmt_reset_in_access(offset, 1'b1, 1'b1, 90 - 7 * offset);
+    end
     for (int offset = 0; offset < 12; offset++) begin
       mgmt_reset_in_access(offset, 1'b0, offset % 2, offset * 3);
       mgmt_reset_in_access(offset, 1'b1, (offset + 1) % 2, offset * 5 + 1);
@@ -1554,7 +1712,9 @@ module mib_engine_tb;
   endtask
 
   // Both resets at minimum length from power-up, then together in mid
-  // traffic with a request held and with one raised after.
+  // traffic with a request held and with one raised after. The run starts
+  // from random register values, so every counter is read once the
+  // power-up traffic has drained.
   task automatic test_reset_both();
     logic [55:0] data;
     bit          error;
@@ -1576,6 +1736,12 @@ module mib_engine_tb;
     start_polling(-1, 25);
     idle(1000);
     stop_polling();
+
+    // Counts after power-up from a random state
+    traffic_on = 1'b0;
+    drain(600);
+    final_readout(0, 15);
+    traffic_on = 1'b1;
 
     // Together, request held
     @(negedge mgmt_clk);
@@ -1616,6 +1782,10 @@ module mib_engine_tb;
     stop_polling();
     traffic_on = 1'b0;
     drain(600);
+    $display("%0d transfers, %0d stall cycles, %0d register accesses", transfers, stall_cycles, polls);
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("%0d stall cycles and %0d cycles of ready low inside the traffic contract, %s",
+                     stall_cycles, ready_low_cycles, first_ready_low));
     final_readout(0, 15);
   endtask
 
