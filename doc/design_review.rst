@@ -11,9 +11,11 @@ Zincite-MIB Design Review
 
 The plan was reviewed against the requirements before design work and
 fixed before the RTL was written. Findings R12 to R14 were made later,
-while the specification was written, and were fixed in it. Each finding
-is listed below with the failing case that shows it and the test or run
-that covers it. Bench runs are named as in the top-level testbench.
+while the specification was written, and were fixed in it. Later changes
+to the architecture were reviewed in the same way (sections 2 and 3).
+Each finding is listed below with the failing case that shows it and the
+test or run that covers it. Bench runs are named as in the top-level
+testbench.
 
 ===  ======================================  ========  ==================================  ========================
 ID   Failing case                            Severity  Fix, or reason for none             Covered by
@@ -139,3 +141,158 @@ bank clock pins equidistant from the root, the drop of the new mesh in a
 separate grid analysis (1.32% on VDD and 1.29% on VSS against 1.6%, an
 estimate without the top's own cells), and the widths and spacings of the
 new straps against the deck's rules (not yet run through the deck).
+
+3 Unit clock gates and status data masks
+========================================
+
+A later change puts the control state of each top unit behind a clock
+gate of its own and ANDs every status data bit with its stream's valid
+at the intake (section 8 of the specification). It answers the idle
+power of run 38, 25.2% of the workload's for the engine against 15%. The
+change was reviewed in the same way, against the requirements, the
+clocking rules of section 8 and the routed tops of runs 38 and 41. Power
+figures are estimates from run 38's power of each cell at TT in the
+engine's idle power check, and cell delays are read from the kit's
+Liberty at SS. The findings are listed below.
+
+===  ======================================  ========  ==================================  ========================
+ID   Failing case                            Severity  Fix, or reason for none             Covered by
+===  ======================================  ========  ==================================  ========================
+R19  In the routed tops of runs 38 and 41    serious   The flow marks the nets from each   a new check of the
+     every status data bit runs from its               status data pin to its mask gate    placed top, status data
+     pin through an HB4 hold cell, the                 as not to be touched before every   paths at idle in make
+     input BUFx2 and, on most bits, a                  hold repair, the ECO's included,    targets-power-engine
+     second HB4 to its register. Hold                  so that all hold cells lie behind
+     repair inserts its cells from the                 the mask, and a check of the
+     start of each failing path, so the new            placed top counts the cells on
+     AND in the intake would lie behind all            those nets. The 768 input buffers
+     of them. At idle in run 38 these 2,544            stay, so section 13.4 of the
+     cells drew 0.848 mW (0.328 in the                 specification must count them. No
+     buffers, 0.520 in the HB4), and the               RTL change.
+     mask quiets only the registers' data
+     pins (0.210 mW).
+R20  The target is recomputed from the       serious   R19 must be fixed for the target    make
+     cells of run 38 at TT. Its workload of            to be met. The margin left is then  targets-power-engine on
+     19.894 mW allows 2.984 mW at idle.                about 0.23 mW (1.2 points), which   the first routed top
+     After the change the top keeps about              must also hold the 13 unit gates    with the change
+     0.98 mW of clock nets (1.806 less                 and the delay stages of R21.
+     0.781 for the 90 tree cells whose
+     every sink moves behind a unit gate
+     and 0.046 for the combiners' 136
+     gates), 0.07 mW of registers, 0.04 mW
+     of other logic and 0.85 mW of status
+     data paths, or 0.33 mW once R19 is
+     fixed. With the banks' 1.232 mW, and
+     the workload lowered by the masks to
+     about 19.7 or 19.2 mW, the engine
+     comes to about 16.1%, or 13.8% with
+     R19 fixed.
+R21  An ICGx5 takes 47 to 63 ps at SS into   open      Decided by the tree stage on a      tree stage report,
+     11.5 to 23 fF at 20 ps of input slew,             placement of the changed RTL, with  sign-off slack and
+     where a BUFx12f takes 24 to 30 ps, and            the delay stages on the ungated     clocks on the first
+     the unit gates add such a stage above             tree, the port registers' mean      routed top, make
+     5,366 of the top's 7,158 core                     against the top's mean and the      targets-power-engine
+     registers (75%, run 38). The tree                 setup at these endpoints. If
+     either adds that delay to every                   neither cost fits, the combiner's
+     shallower branch or leaves it as skew.            vector, move and slot gates go
+     Stages on the free clock (the four                back to the free clock, since each
+     bank pins, 43 gates and 37 registers)             of their enables already implies
+     run at idle, at 6.2 uW per BUFx6f in              an open unit gate, and the tree to
+     run 38, so about 37 of them take R20's            those 136 gates runs at idle
+     margin. As skew, the mean of the top's            again.
+     registers, which is the reference of
+     every port delay, moves about 20 to 45
+     ps later, where the status input gate
+     of ``tx_status_valid[1]`` had +30.6 ps
+     at SS in run 41. Paths that gain the
+     stage at one end only had +9.6 ps
+     (``buffer_step`` to the crossbar's
+     ``delta_data``), +28.8 ps
+     (``send_valid`` to ``row_held``) and
+     +53.9 ps (``vector`` to
+     ``status_ready``) at SS in run 41.
+R22  ``tx_status_valid[1]`` reaches the      serious   The mask inputs of each stream are  sign-off slack at SS on
+     clock gate of its input register                  driven from a buffer of their own   the 16 status input gate
+     through an HB4, the input BUFx2 and               off the valid's input buffer,       enables and their data
+     another HB4, with +30.6 ps of setup at            ahead of the hold cells of the      pins
+     SS in run 41, the least of the sixteen            enable path. The hold cells of the
+     status gates. The mask hangs 48 more              valid's paths through the mask lie
+     AND2 inputs (0.46 fF each at SS, 22 fF            behind the mask with those of R19.
+     before the wire) on that input BUFx2,             No RTL change.
+     which takes 27.6 ps at SS into 2.9 fF
+     and 79.4 ps into 23 fF at 20 ps of
+     input slew. A buffer that repair adds
+     for the new loads lies on the enable
+     path too, unless the mask takes a
+     branch of its own.
+R23  A unit gate's enable is set up against  minor     None expected, since no unit        sign-off slack at SS on
+     a clock that arrives one gate stage               enable carries the credit check or  the 13 unit gate enables
+     and a subtree before the registers                the arbitration of the output
+     that drive it, and an ICGx5 needs 60              gate's enable. Any miss is mended
+     to 70 ps of setup at SS. The longest              in the ECO.
+     enable wires are ``engine_up``, from
+     the crossbar outputs beside the bank
+     pins to the intakes at the die edges
+     (about 150 um), and the request term
+     of a crossbar output from the
+     combiners' ``buffer_step``, whose path
+     to the output gate's enable had +39.6
+     ps at SS in run 41.
+R24  The credit counters move behind the     minor     Hold repair of the top mends it on  flat timing at FF,
+     crossbar's unit gates. The credit                 the ``delta_credit`` path, which    credit return of every
+     return of u_bank2 held by 13.7 ps in              has 676 ps of setup.                bank
+     flat timing at FF in run 38, 2.6 ps of
+     it in the top's share, and the
+     counter's clock now passes one gate
+     stage more than the banks' reference,
+     so part of that margin goes unless the
+     tree balances it.
+R25  In the intake, the combiner and the     minor     None in the RTL, since section 8    sign-off mutants at the
+     register port the reset and                       of the specification asks for both  top (29 of 30 and 18 of
+     engine-not-up terms cover each other,             terms. Such survivors are recorded  20 in run 38, bars 26
+     since ``bank_up`` falls at the first              as equivalent, and only the idle    and 14), make
+     reset edge, every reset lasts at least            power check holds the gates shut.   targets-power-engine
+     four edges, and no register of these
+     units changes during the sweep. A
+     mutant that drops either term survives
+     every bench run. A term forced high
+     changes no output and is set aside by
+     the proof, so no bench run sees a unit
+     gate that never closes.
+R26  Drop the reset term from a crossbar     minor     The clock gate model of the         tb/xcheck with that
+     output's unit enable. From an unknown             four-state run passes the clock     model, on the changed
+     start that enable is X during the                 only while its latch holds a known  RTL and on the mutant
+     reset, and Icarus takes the gated                 1, so an unknown enable gives no    above
+     clock's change from 0 to X as a rising            edge and the registers behind it
+     edge, so the counter still takes its              stay unknown. The RTL enables need
+     reset and the four-state run passes.              no change.
+     In silicon a start with three credits
+     and no request keeps the gate closed
+     through the reset, and ``delta_valid``
+     keeps its power-up value. The run
+     cannot see a missing reset term in any
+     of the 13 unit enables.
+===  ======================================  ========  ==================================  ========================
+
+The following cases were worked through without a fault. Every unit gate
+is open in each cycle in which a register behind it can change. An
+arriving vector sets its held flag on the free clock, which opens the
+intake's gate for the write. A popped vector is still counted in its
+fill. An age timer counts only while its fill is nonzero, and the pop
+that empties a stream closes a batch, so ``complete`` holds the gate
+open for the timer's clear. A flush waits with a nonzero fill. No credit
+returns to a full counter, and the counter stays below three from reset
+until the last credit of the sweep. A register access holds its gate
+open through ``request_seen``, through ``busy`` when a management reset
+drops the level in flight, and through ``done`` until the level falls.
+Each enable is 1 while the synchronized core reset is, so resets of
+either domain alone and together reach every gated register at their
+minimum lengths, from a random or an unknown start. No enable takes a
+signal of the ``mgmt_clk`` domain, since ``request_seen`` is the
+synchronizer's output. The masks change no function, because an input
+register loads only on a transfer. ``scan_en`` drives the test enable of
+both gate levels, so every gated leaf shifts. The tree stage records the
+gates above every clock pin after the tree builder, so its check keeps
+the two levels as designed. The 37 registers left on the free clock are
+the held and ready flags (32), the core reset synchronizer and its
+register (3) and the request synchronizer (2).
