@@ -14,6 +14,8 @@ module ICGx1_ASAP7_75t_R (
     if (!CLK)
       enable_latch <= ENA | SE;
 
-  assign GCLK = CLK & enable_latch;
+  // An unknown enable passes no edge, so that a register behind a gate
+  // whose enable lacks a reset term stays unknown in the four-state run.
+  assign GCLK = CLK & (enable_latch === 1'b1);
 
 endmodule
