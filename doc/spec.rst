@@ -482,9 +482,9 @@ Unit                 Gate open on                              Registers behind 
 ===================  ========================================  ===============================
 Intake               reset, engine not up, a held vector,      write grant, write and read
                      a nonzero fill                            pointers, fill
-Combiner             reset, engine not up, a nonzero fill in   every register of the unit,
-                     its intake, a complete batch, a valid     with its slot, move and vector
-                     buffer                                    gates below the unit gate
+Combiner             reset, engine not up, a nonzero fill in   reader, batch and buffer
+                     its intake, a complete batch, a valid     control, age timers, slot
+                     buffer                                    enables
 Crossbar output      reset, fewer than 3 credits, a request    credits, last grant, delta
                                                                valid, bank up
 Register port, core  reset, engine not up, a request seen,     request valid, busy, done
@@ -493,9 +493,13 @@ Register port, core  reset, engine not up, a request seen,     request valid, bu
 
 Fewer than 3 credits covers the bank's sweep, since the bank returns its
 credits only when the sweep ends. The status input gates, the FIFO SRAM
-gates and the gates of the crossbar's delta registers and of the
-register port's request and return registers stay on the free clock, so
-every port and hop register is one gate deep. The intakes' held flags and
+gates, the combiners' vector, move and slot gates, and the gates of the
+crossbar's delta registers and of the register port's request and
+return registers stay on the free clock, so every register is at most
+one gate deep. A second gate level above the combiners' data registers
+made the tree builder delay every shallower branch by the gate's own
+delay (design review R21). Each data gate's enable implies an open unit
+gate. The intakes' held flags and
 ready registers must see an arriving valid in its own cycle and stay on
 the free clock, with the reset and request synchronizers (37 registers).
 Every status data bit is ANDed with its stream's valid at the intake

@@ -69,8 +69,11 @@ module mib_combiner
   // ---------------------------------------------------------------
   // Unit clock gate
   // ---------------------------------------------------------------
-  // Every register of the combiner, the slot and buffer gates included,
-  // runs on this clock. A vector stays in its stream's fill until it is
+  // The control registers and the slot enables run on this clock. The
+  // vector, move and slot gates stay on the free clock, one gate level
+  // like every other data register, since a second level made the tree
+  // builder delay the shallow branches. Their enables imply an open unit
+  // gate. A vector stays in its stream's fill until it is
   // popped or read again, so the fill term covers the reader, the SRAM
   // read and the vector register. The age timers clear one cycle after
   // the last pop of their stream, and that pop closes a batch, so
@@ -116,7 +119,8 @@ module mib_combiner
   end
 
   mib_combiner_delta u_delta (
-    .clk          (unit_clk),
+    .clk          (clk),
+    .unit_clk     (unit_clk),
     .reset        (reset),
     .scan_en      (scan_en),
     .freeze       (freeze),
@@ -272,7 +276,7 @@ module mib_combiner
   logic vector_clk;
 
   mib_clock_gate u_vector_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (fetch_valid & ~freeze),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)

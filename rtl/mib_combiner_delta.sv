@@ -7,6 +7,7 @@ module mib_combiner_delta
   localparam int ENTRY_BITS = ERRORS_LSB + ERRORS_BITS
 ) (
   input  logic                                clk,
+  input  logic                                unit_clk,
   input  logic                                reset,
   input  logic                                scan_en,
 
@@ -88,7 +89,7 @@ module mib_combiner_delta
 
   // Slot gate enables are decoded a cycle early from the SRAM output and
   // track the vector register, so each gate is driven straight from a flop.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       enable <= '0;
     end else if (!freeze) begin
