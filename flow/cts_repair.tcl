@@ -2,6 +2,7 @@
 # cts_repair.tcl                Setup at SS and hold at FF after the tree
 # ======================================================================
 source flow/checks.tcl
+source flow/status_masks.tcl
 read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/5_2_cts.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
@@ -14,6 +15,9 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
+
+# The repairs below leave the status data nets ahead of the masks alone.
+hold_status_masks
 
 # ----------------------------------------------------------------------
 # Electrical repair after the scan stitch
@@ -45,6 +49,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+release_status_masks
 
 # ----------------------------------------------------------------------
 # Legal placement
@@ -53,6 +58,7 @@ detailed_placement -max_displacement $dpl_displacement
 global_connect
 check_placement -verbose
 check_supplies
+check_status_masks
 estimate_parasitics -placement
 
 report_worst_slack -max

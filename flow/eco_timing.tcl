@@ -10,6 +10,7 @@ set eco_pass [expr {[info exists ::env(MIB_ECO_PASS)] ? $::env(MIB_ECO_PASS) : 1
 set eco_in   [expr {$eco_pass == 1 ? "6_2_route" : "6_3_eco_1"}]
 set eco_out  [expr {$eco_pass == 1 ? "6_3_eco_1" : "6_3_eco"}]
 source flow/checks.tcl
+source flow/status_masks.tcl
 read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/$eco_in.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
@@ -41,6 +42,7 @@ puts [format "MIB-ECO pass %d before: setup %.1f ps, hold %.1f ps, %d pins over 
 
 if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target && $slew_pins == 0} {
   puts "MIB-ECO pass $eco_pass: nothing to mend"
+  check_status_masks
   write_db $build/$eco_out.odb
   file copy -force $build/$eco_in.spef $build/$eco_out.spef
   exit 0
@@ -59,6 +61,7 @@ global_route -start_incremental
 
 # Each repair runs only where its check fails, since setup repair on the
 # routed top stopped on a net that it did not need to change (RSZ-0074).
+hold_status_masks
 if {$slew_pins > 0} {
   repair_design
 }
@@ -70,6 +73,7 @@ if {$hold_slack < $eco_hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
   set_dont_use $hold_cells
 }
+release_status_masks
 
 # Only new and resized cells may move in the legalisation. Cells locked
 # ahead of the repairs still moved in run 35 (5,524 for 22 edits, and
@@ -135,6 +139,7 @@ puts "MIB-ECO detailed route [expr {[clock seconds] - $route_start}] s in $round
 global_connect
 check_placement -verbose
 check_supplies
+check_status_masks
 
 write_db $build/$eco_out.odb
 

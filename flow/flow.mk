@@ -52,7 +52,7 @@ mib_openroad = cd $(MIB_ROOT) && mkdir -p $(MIB_BUILD)/$(1)/logs && set -o pipef
 	openroad -no_init -no_splash -threads $(MIB_THREADS) -exit $(MIB_ROOT)/flow/$(2).tcl \
 	2>&1 | tee $(MIB_BUILD)/$(1)/logs/$(3).log
 
-mib_common = $(MIB_ROOT)/flow/setup.tcl $(MIB_ROOT)/flow/checks.tcl $(MIB_ROOT)/flow/settings_%.tcl \
+mib_common = $(MIB_ROOT)/flow/setup.tcl $(MIB_ROOT)/flow/checks.tcl $(MIB_ROOT)/flow/status_masks.tcl $(MIB_ROOT)/flow/settings_%.tcl \
 	$(MIB_ROOT)/constraints/%.sdc $(MIB_ROOT)/constraints/%.func.sdc
 
 $(MIB_BUILD)/%/2_floorplan.odb: $(MIB_BUILD)/%/synth.v $(MIB_ROOT)/flow/floorplan_%.tcl $(MIB_ROOT)/flow/scan_swap.tcl $(mib_common)

@@ -2,6 +2,7 @@
 # global_place.tcl              Pins and timing-driven global placement
 # ======================================================================
 source flow/checks.tcl
+source flow/status_masks.tcl
 read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/3_pdn.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
@@ -26,11 +27,16 @@ source flow/pins_$level.tcl
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
+buffer_mask_inputs
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
+# The placer's timing mode keeps the buffers of its own repair_design,
+# so the status nets ahead of the masks are held here too.
+hold_status_masks
 global_placement -timing_driven -routability_driven -density $place_density
+release_status_masks
 if {[llength [info commands place_south_buffers]]} { place_south_buffers }
 
 # Buffers added by the resizer join the supplies here.
@@ -38,6 +44,7 @@ global_connect
 
 check_macros
 check_supplies
+check_status_masks
 estimate_parasitics -placement
 check_constraints
 report_worst_slack -max

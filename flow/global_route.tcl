@@ -2,6 +2,7 @@
 # global_route.tcl              Global route, repair on its estimate, fill
 # ======================================================================
 source flow/checks.tcl
+source flow/status_masks.tcl
 read_db $::env(MIB_BUILD)/$::env(MIB_LEVEL)/5_3_repair.odb
 source flow/setup.tcl
 source $platform/setRC.tcl
@@ -41,12 +42,14 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
+hold_status_masks
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+release_status_masks
 detailed_placement -max_displacement $dpl_displacement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
 
@@ -65,5 +68,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+check_status_masks
 
 write_db $build/6_1_grt.odb

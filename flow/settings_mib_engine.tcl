@@ -18,6 +18,14 @@ set clock_layers   M4-M7
 set supply_layer   M9
 
 # ----------------------------------------------------------------------
+# Status data masks
+# ----------------------------------------------------------------------
+# Each data bus with the valid bus that masks it at the intake. The 48
+# mask inputs of a stream (22 fF of pin at SS) get a buffer of their own.
+set status_masks     {rx_status_data rx_status_valid tx_status_data tx_status_valid}
+set mask_buffer_cell BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
 set cts_cluster_size      24
