@@ -187,19 +187,19 @@ R20  The target is recomputed from the       serious   R19 must be fixed for the
      about 19.7 or 19.2 mW, the engine
      comes to about 16.1%, or 13.8% with
      R19 fixed.
-R21  An ICGx5 takes 47 to 63 ps at SS into   open      Decided by the tree stage on a      tree stage report,
-     11.5 to 23 fF at 20 ps of input slew,             placement of the changed RTL, with  sign-off slack and
-     where a BUFx12f takes 24 to 30 ps, and            the delay stages on the ungated     clocks on the first
-     the unit gates add such a stage above             tree, the port registers' mean      routed top, make
-     5,366 of the top's 7,158 core                     against the top's mean and the      targets-power-engine
-     registers (75%, run 38). The tree                 setup at these endpoints. If
-     either adds that delay to every                   neither cost fits, the combiner's
-     shallower branch or leaves it as skew.            vector, move and slot gates go
-     Stages on the free clock (the four                back to the free clock, since each
-     bank pins, 43 gates and 37 registers)             of their enables already implies
-     run at idle, at 6.2 uW per BUFx6f in              an open unit gate, and the tree to
-     run 38, so about 37 of them take R20's            those 136 gates runs at idle
-     margin. As skew, the mean of the top's            again.
+R21  An ICGx5 takes 47 to 63 ps at SS into   serious   Fixed. Run 44 placed the            tree stage reports of
+     11.5 to 23 fF at 20 ps of input slew,             combiner's vector, move and slot    runs 44 and 45, sign-off
+     where a BUFx12f takes 24 to 30 ps, and            gates below the unit gate: 274      slack and clocks on the
+     the unit gates add such a stage above             delay buffers, port registers 81    first routed top with
+     5,366 of the top's 7,158 core                     ps after the top's mean at SS and   the change
+     registers (75%, run 38). The tree                 hold -43.3 ps after the tree
+     either adds that delay to every                   repair. They take the free clock
+     shallower branch or leaves it as skew.            again, since each enable implies
+     Stages on the free clock (the four                an open unit gate, and run 45
+     bank pins, 43 gates and 37 registers)             balanced as run 42 did (94 delay
+     run at idle, at 6.2 uW per BUFx6f in              buffers, +21.6 ps and +5.1 ps).
+     run 38, so about 37 of them take R20's            The tree to those 136 gates runs
+     margin. As skew, the mean of the top's            at idle.
      registers, which is the reference of
      every port delay, moves about 20 to 45
      ps later, where the status input gate

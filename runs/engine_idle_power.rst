@@ -251,3 +251,92 @@ failed": the top's final netlist fails the workload test (a clock gate
 that the tree stage moved, runs/engine_closure.rst section 13), so no
 idle or workload figure of the top exists for run 41. The bank's check
 passed as in run 38 (12.5%). Run 38's figures stand.
+
+11 Run 42
+=========
+
+Run 42 measured the engine at 25.7% (idle 5.170 mW, workload 20.130 mW,
+TT) and the top alone at 38.4%, with the groups listed below. The bank
+read 12.5% again.
+
+====================================  =========  =============
+Group                                 Idle (mW)  Workload (mW)
+====================================  =========  =============
+Clock nets                            2.080      3.598
+Status data paths                     0.732      0.733
+Status data registers                 0.210      0.359
+Other registers                       0.878      2.664
+Other logic                           0.038      2.904
+Top                                   3.938      10.258
+====================================  =========  =============
+
+The clock nets grew by 0.36 mW against run 38, since the tree stage now
+cuts long leaves and sizes its drivers for the slew limit.
+
+12 Unit clock gates and status data masks
+=========================================
+
+The RTL change that section 9 asks for follows release 1.0. Each top
+unit (intake, combiner, crossbar output, and the core side of the
+register port) has a clock gate in front of its control state, and every
+status data bit is ANDed with its valid at the intake (specification,
+section 8). The design review of the change is R19 to R26. A generic
+synthesis and the bench's idle window give the counts below.
+
+=============================================  ==========  ==========
+Item                                           Before      After
+=============================================  ==========  ==========
+Registers on the free core clock               675         37
+Register clock pins with an edge, per idle     675         37
+cycle
+Status data bits toggling at the input         384         0
+registers, per idle cycle
+=============================================  ==========  ==========
+
+Every bench test and the four-state run pass, and the ports behave as
+before, cycle for cycle, over eight tests at five seeds against the old
+RTL. Three enable mutants that every run passed (the combiner's reset
+and engine-not-up terms, its age timers without the batch term, and the
+register port without busy) led to stricter checks in reset_both, idle
+and reset_mgmt, which catch them. The four-state run's clock gate model
+now passes no edge on an unknown enable (R26).
+
+The flow holds the nets from each status pin to its mask gate through
+every repair, so that the hold cells lie behind the masks (R19), and
+gives the mask inputs of each stream a buffer of their own (R22). A stage
+check fails where another cell sits ahead of a mask gate. It failed on
+the placement without the hold (114 of 768 bits) and on the tree repair
+without it (768 of 768 bits, 2,949 cells).
+
+Runs 44 and 45 took the changed top to global route, with run 42's bank,
+from the RTL of 592bfb6 and 07b8f00 and the flow of 0a0ab8d.
+
+===========================================  ==========  ===========  ==========
+Item                                         Run 42      Run 44       Run 45
+===========================================  ==========  ===========  ==========
+Combiner data gates                          free clock  below unit   free clock
+                                                         gate
+Tree builder delay buffers                   79          274          94
+Port registers against the top's mean, SS    -2.9 ps     +81.1 ps     -
+Setup / hold after the tree repair           +21.6 /     +8.5 /       +21.6 /
+                                             +4.9 ps     -43.3 ps     +5.1 ps
+Worst status input gate enable, SS           -4.5 ps     +19.0 ps     +42.2 ps
+Worst unit gate enable, SS                   -           +8.5 ps      +123.1 ps
+Hold cells ahead of the masks (run 42: of   1,535       0            0
+the status registers)
+Standard cells after the tree repair         36,923      41,751       37,276
+Setup / hold at global route                 +10.1 /     +2.4 /       +7.1 /
+                                             +5.0 ps     -38.5 ps     +5.0 ps
+===========================================  ==========  ===========  ==========
+
+In run 44 the combiners' slot, move and vector gates sat below the
+unit gate, and the tree builder balanced that second gate level by
+delaying every shallower branch (R21). The port registers landed 81 ps
+after the top's mean and hold repair could not close. In run 45 those
+gates take the free clock again, as before the change, and the tree
+stage balanced as in run 42. Their enables imply an open unit gate, so
+the function is unchanged. The tree to these 136 gates runs at idle in
+run 45, so part of the saving that R20 estimated stays in the clock nets.
+
+No power figure of the changed top exists yet. It needs a whole run to
+the routed layout.
