@@ -178,3 +178,40 @@ slots are covered by the mutant draws and the sweeps of section 3, not
 by this figure.
 
 The gate-level runs were not repeated with the longer runs of section 3.
+
+6 Unit clock gates
+==================
+
+After the unit clock gates and status data masks (specification,
+section 8), the sign-off's function checks were run again on the top
+(``make function-engine``, 4 cores, 816 s): bench and coverage passed
+(345 of 345 lines, 121 of 121 branches), and the mutant draw caught 29
+of 30 and 17 of 20 control mutants. The new design draws a different
+set, and its survivors are listed below.
+
+======  =================================================  ==========================================
+Number  Mutant                                             Why no run catches it
+======  =================================================  ==========================================
+26      crossbar output 2, round-robin pointer bit 0       As engine mutant 25 above: only the order
+        inverted on a non-granting step                    of waiting combiners changes.
+98      crossbar output 1, ``credits != 0`` stuck at 1     As engine mutant 95 above. Reasoned, not
+                                                           proved.
+99      intake 2, reset value of bit 1 of its last write   Only the order of the first FIFO writes
+        grant inverted                                     after reset changes, which the interface
+                                                           leaves free.
+104     intake 2, bit 1 of its last write grant stuck at   When streams 2 and 3 of intake 2 hold a
+        0                                                  vector at once, stream 2 is always written
+                                                           first, so stream 3's ready stays low one
+                                                           cycle longer. Each held vector is still
+                                                           written within four cycles, and the
+                                                           interface leaves the order of streams
+                                                           free. The bench does not check the
+                                                           fairness of the write arbiter.
+======  =================================================  ==========================================
+
+The enable mutants of the new gates that the bench missed at first
+(runs/engine_idle_power.rst, section 12) are caught by the stricter
+reset_both, idle and reset_mgmt runs. Mutants that drop only the reset
+term or only the engine-not-up term of a unit gate survive, since each
+term covers the other during every reset of the specified length
+(design review R25).
