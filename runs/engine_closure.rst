@@ -509,3 +509,28 @@ The rule is not in the flow. Neither input comes near 70 ps with a
 driver at the port and 130 um of M5 up a channel with no rows, so the
 next step is a repeater site at the mouth of the south channel, which is
 a floorplan change.
+
+16 Release 1.0
+==============
+
+Release 1.0 is c309f16, which holds the design files of 4850835, the
+pending list without the top's stale rows (5ee1367) and run 42's
+records, among them the figures that run 42 wrote to runs/signoff.csv.
+``signoff run signoff/NAME.toml --release`` ran in a clone of c309f16
+on run 42's databases. The results are listed below.
+
+==========  ===============================  ========  ==========================
+Level       Verdict                          Time (s)  Not applicable
+==========  ===============================  ========  ==========================
+mib_bank    SIGNOFF PASS, 29 checks passed   1,792     frozen, antenna, rebuilt,
+                                                       levels, faults
+mib_engine  SIGNOFF PASS, 30 checks passed   2,469     frozen, antenna, rebuilt,
+                                                       faults
+==========  ===============================  ========  ==========================
+
+A first release run of the top on 5ee1367 failed only its record check,
+since that commit's runs/signoff.csv did not yet hold the top's workload
+power (``power_mw``), which run 42 recorded for the first time. The bank
+also passed its release run on 4850835 and on 5ee1367. ``make handoff``
+and ``make handoff-risks`` built the views and the risk figures of run
+42 in the same checkout without error.

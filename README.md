@@ -8,24 +8,20 @@ four hardened `mib_bank` partitions, one per quadrant, which add them to
 56-bit SEC-DED counters in SRAM. A register port on a 250 MHz management
 clock reads and clears the counters.
 
-<img src="runs/images/mib_engine_routed.png" width="280" alt="mib_engine routed (run 38): four banks around the routed spine, M4 to M7">
+<img src="runs/images/mib_engine_routed.png" width="280" alt="mib_engine routed (run 42): four banks around the routed spine, M4 to M7">
 
-The design is not signed off. The partition `mib_bank` is routed to GDS
-and passes its whole sign-off run (`SIGNOFF PASS`, 28 checks, runs 38
-and 41). The top `mib_engine` is routed to GDS through its ECO. Run 41,
-one `make signoff` from a clean checkout of 2f0d87e, met the clock
-checks at the top for the first time (clock-pin slew 36.6 ps at TT,
-port-register skew 28.4 ps at SS) and balanced the banks to within 8.4
-ps of the top's registers, but its top fails sign-off (`SIGNOFF FAIL`,
-22 checks passed): setup misses by 0.1 ps on one endpoint, and the tree
-stage moved one clock gate below another, so the final netlist differs
-from the RTL in 18 registers and the checks that simulate it fail. Both
-causes are mended in the flow (2ff3079) and the mends were tried on run
-41's databases, but no whole run has followed. Run 38's top passed every
-check but the clocks. Among the project's own checks, the top misses
-the idle-power target (25.2% for the engine against 15%, run 38) and
-the flow's own limit on the slew at every clock tree pin (the two trunk
-inputs). RTL is frozen (see below).
+Both levels are signed off. Run 42, one `make signoff` from a clean
+checkout of 4850835, built both levels to GDS, and every check of both
+sign-off runs passed; the top's verdict read `SIGNOFF FAIL` only because
+its pending rows no longer had anything under them. With those rows
+removed (5ee1367), the release runs on the same databases gave
+`SIGNOFF PASS` at `mib_bank` and `mib_engine` (release 1.0, c309f16,
+below). Flat
+timing across both levels passes in both modes at SS, TT and FF. Two of
+the project's own targets are missed: the idle power (25.7% of the
+workload's for the engine, 38.4% for the top alone, against 15%) and the
+flow's own 70 ps limit on the slew at every clock tree pin (8 of 9,989
+pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps).
 
 ## Targets and results
 
@@ -35,36 +31,36 @@ files made it, where the run was made from committed files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 41, `make signoff` from a clean checkout of 2f0d87e (runs/engine_closure.rst, section 13); the same in run 38 |
-| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | runs 38 and 41 |
-| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | runs 38 and 41 |
-| Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 38 |
-| Partition utilization | 53% | 53.36% of 145.8 x 129.6 um | make targets-utilization on run 38 |
-| Die area, mib_bank | 18,900 um2 | 18,895.7 um2 | run 38 |
-| mib_engine sign-off | SIGNOFF PASS | run 41: SIGNOFF FAIL, 22 checks passed; slack (-0.1 ps) and the checks on the final netlist's function (rtl, equiv, gatesim, power, ir) fail, all from two causes mended in 2ff3079 but not yet run; run 38: SIGNOFF OPEN, 28 passed, clocks open | run 41, the same `make signoff`; run 38 with three commits pulled while it ran |
-| Setup at SS, mib_engine routed | 1.0 ns | -0.1 ps on one endpoint (run 41); +10.1 ps (run 38) | runs 41 and 38 |
-| Hold at FF, mib_engine routed | 10 ps uncertainty | +5.2 ps (run 41); +4.6 ps (run 38) | runs 41 and 38 |
-| Slew, capacitance, fanout, both levels | Liberty and SDC | met at every corner | runs 38 and 41 |
-| Flat timing across both levels | 0 ps | run 41: setup -0.1 ps in the functional mode at SS (the top's own endpoint), every bank hop met; run 38: met in both modes at SS, TT and FF (setup at least +10.1 ps, hold at least +4.6 ps) | make targets-flat on runs 41 and 38 |
-| Static IR drop, mib_engine | 1.6% | 1.31% (VDD), 1.29% (VSS), bump-fed (run 38); not measured in run 41, whose workload run failed | run 38 |
-| Die area, mib_engine | 92,200 um2 | 92,173.0 um2 | run 38 |
-| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 36.6 ps (0 of 7,235 pins over; 64.8 ps in run 38) | run 41 |
-| Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 28.4 ps at SS, 23.5 ps at TT, 20.7 ps at FF (0 of 806 over; 56.5 ps at SS in run 38) | run 41 |
-| Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | mib_engine 9 of 9,989 pins over at SS (63 of 9,811 in run 38), worst 198.8 ps at the mgmt_clk trunk input; mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 41 |
-| DRC | no class beyond a stock block | 0 at both levels | runs 38 and 41 |
-| Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 38 |
-| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,160 routed | run 41 |
+| mib_bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run SIGNOFF PASS | run 42, `make signoff` from a clean checkout of 4850835 (runs/engine_closure.rst, sections 14 and 16); release run on c309f16 |
+| Setup at SS, mib_bank routed | 1.0 ns, 5% OCV, 30 ps | +12.6 ps | runs 38, 41 and 42 |
+| Hold at FF, mib_bank routed | 10 ps uncertainty | +14.7 ps | runs 38, 41 and 42 |
+| Static IR drop, mib_bank | 0.4% | 0.12% (pin-fed) | run 42 |
+| Partition utilization | 53% | 53.36% of 145.8 x 129.6 um | make targets-utilization on run 42 |
+| Die area, mib_bank | 18,900 um2 | 18,895.7 um2 | run 42 |
+| mib_engine sign-off | SIGNOFF PASS | every item of every check passed; verdict SIGNOFF FAIL only on six pending rows with nothing left under them; release run SIGNOFF PASS | run 42 from a clean checkout of 4850835; release run on c309f16 with the rows removed |
+| Setup at SS, mib_engine routed | 1.0 ns | +8.5 ps | run 42 |
+| Hold at FF, mib_engine routed | 10 ps uncertainty | +5.0 ps | run 42 |
+| Slew, capacitance, fanout, both levels | Liberty and SDC | met at every corner | run 42 |
+| Flat timing across both levels | 0 ps | met in both modes at SS, TT and FF (functional setup +12.4 ps and hold +8.3 ps at SS, hold +5.0 ps at FF), every bank hop met | make targets-flat on run 42 |
+| Static IR drop, mib_engine | 1.6% | 1.31%, bump-fed | run 42 |
+| Die area, mib_engine | 92,200 um2 | 92,173.0 um2 | run 42 |
+| Clock-pin slew at TT | 60 ps | mib_bank 34.4 ps, mib_engine 36.0 ps (0 of 7,235 pins over) | run 42 |
+| Port-register skew | 50 ps | mib_bank 38.3 ps, mib_engine 28.1 ps at SS, 23.7 ps at TT, 21.1 ps at FF (0 of 806 over) | run 42 |
+| Slew at every clock tree pin, flow limit | 70 ps at each corner and mode | missed: mib_engine 8 of 9,989 pins over at SS, worst 162.6 ps at the clk trunk input; mib_bank has no flow limit (159.6 ps at SS at its SRAM gates) | make targets-clock-slew-* on run 42 |
+| DRC | no class beyond a stock block | 0 at both levels | run 42 |
+| Cells, mib_bank | about 24,000 (limit 48,000) | 23,188 synthesized, 27,892 routed | run 42 |
+| Cells, mib_engine | about 17,000 (limit 34,000) | 34,656 synthesized, 37,273 routed | run 42 |
 | Sustained workload | 2,380 vectors per 1,000 cycles | 2,380 | bench workload, both levels |
 | Stall cycles under the workload | 0 | 0 | bench workload, both levels |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | run 38 |
-| Mutants caught, mib_bank | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 38 |
-| Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 38 |
-| Register read latency | 7 core cycles | 6 from every bank, 336 reads each, routed bank netlist | make targets-power-bank on run 38 |
-| Idle power, mib_bank | 15% of the workload's | 12.5% (idle 0.308 mW, workload 2.468 mW, TT) | make targets-power-bank on run 38 |
-| Idle power, mib_engine | 15% of the workload's | 25.2% for the engine (idle 5.018 mW, workload 19.894 mW, TT), 37.8% for the top alone | make targets-power-engine on run 38 |
-| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.16% | make targets-slvt-* on run 41 |
-| Plain channels | 12 um | 11.976 um | make targets-channels on run 38 |
-| Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on run 38 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | run 42 |
+| Mutants caught, mib_bank | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 42 |
+| Mutants caught, mib_engine | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 42 |
+| Register read latency | 7 core cycles | 6 from every bank, 336 reads each, routed bank netlist | make targets-power-bank on run 42 |
+| Idle power, mib_bank | 15% of the workload's | 12.5% (idle 0.308 mW, workload 2.468 mW, TT) | make targets-power-bank on run 42 |
+| Idle power, mib_engine | 15% of the workload's | missed: 25.7% for the engine (idle 5.170 mW, workload 20.130 mW, TT), 38.4% for the top alone | make targets-power-engine on run 42 |
+| SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.19% | make targets-slvt-* on run 42 |
+| Plain channels | 12 um | 11.976 um | make targets-channels on run 42 |
+| Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on run 42 |
 
 SRAM-based figures rest on the kit's typical-only SRAM views and are
 estimates.
@@ -74,27 +70,54 @@ estimates.
 Closed: the specification, interface, design-review and integration
 documents, the reference model and its generated cases, the RTL of both
 levels, the testbench and the four-state run, coverage and mutants at
-both levels, the constraints by mode, the bank from RTL to signed-off
-GDS and views (runs 38 and 41), the top from RTL to routed GDS through
-its ECO, the top's clock checks at sign-off and its balance to the banks
-(design review R16; run 41), and the hand-off views (run 38).
+both levels, the constraints by mode, both levels from RTL to signed-off
+GDS (run 42), flat timing across both levels, the top's clock checks and
+its balance to the banks (design review R15 and R16), and the hand-off
+views (run 42).
 
-Open: the top's sign-off. Run 41's top misses setup by 0.1 ps on one
-endpoint, and its tree stage moved one clock gate below another, which
-breaks the function of 18 registers on the final netlist (sign-off's
-rtl, equiv and gatesim checks, and power and ir, which need the workload
-run). The flow now moves such gates only between ungated nets of their
-own clock, checks the gates above every clock pin, and runs the timing
-ECO twice (2ff3079); a whole run with these is next. Also open: the
-flow's own clock tree slew limit at the two trunk inputs (the port
-driver and the 130 um wire up the plain south channel bound them), and
-the idle power of the top and of the engine, which needs RTL changes
-(runs/engine_idle_power.rst, section 9). Release 1.0 is not made, since
-the top is not signed off. signoff/pending lists each open item with its
-figure and cause, and runs/mutants.rst the surviving mutants.
+Open, with each item's best figure and cause in signoff/pending:
 
-RTL freeze: the RTL is frozen at this commit. Later changes come as ECOs
-with a patch in eco/, and coverage is part of `make ci`.
+- Idle power: 25.7% for the engine and 38.4% for the top alone (run 42),
+  against 15%. The top's clock tree, its ungated control registers and
+  the status data paths under the bench's random idle data draw most of
+  it (runs/engine_idle_power.rst, sections 4, 9 and 11).
+- The flow's own 70 ps limit on every clock tree pin: the two trunk
+  inputs (162.6 and 156.5 ps at SS), which a BUFx4 port driver and 130
+  um of M5 up the south channel bound, and six tree buffer inputs at
+  70.8 to 93.7 ps. Sign-off's own clock checks pass.
+
+runs/mutants.rst lists the surviving mutants.
+
+## Release 1.0
+
+Release 1.0 is commit c309f16: the design files of 4850835, from which
+run 42 built both levels in one `make signoff` from a clean checkout,
+with the top's stale pending rows removed and run 42's records. `signoff
+run signoff/NAME.toml --release` in a clone of c309f16, on run 42's
+databases, gave the verdicts below (runs/engine_closure.rst, section
+16).
+
+| Level | Release run |
+|---|---|
+| mib_bank | SIGNOFF PASS, 29 checks passed (1,792 s) |
+| mib_engine | SIGNOFF PASS, 30 checks passed (2,469 s) |
+
+Both levels are signed off by the `signoff` command. The design still
+misses two of the project's own targets, the idle power and the flow's
+clock tree slew limit, listed above with their figures and causes.
+
+## After release 1.0
+
+The RTL of release 1.0 was frozen, and a change to it needs a failing
+check or a review finding that asks for it. The missed idle-power target
+asked for one: every top unit now gates its control state and every
+status data bit is masked by its valid (specification, section 8; design
+review R19 to R26), and the flow holds the status data nets through its
+repairs. The bench, the four-state run and the sign-off's function
+checks pass on it, and runs 44 and 45 took the top to global route
+(runs/engine_idle_power.rst, section 12). No whole run has been made
+with it yet, so every figure above is release 1.0's, and the idle power
+of the changed design is not measured.
 
 ## Tools
 
@@ -107,7 +130,7 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (16 to 22 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (16 to 22 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run, 1,082 s on 571a08b beside two release runs): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
 | `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
