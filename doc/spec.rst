@@ -800,10 +800,19 @@ this order:
   earlier side until the mean arrival at the top's registers meets the
   bank pin arrival plus the mean latency of the bank's registers, which
   the bank's view stage writes beside each timing view.
-- A status input gate whose port registers lie more than 25 ps after
-  the port registers' mean moves to the tree net within 80 um whose
-  arrival brings them nearest the mean.
+- A clock gate whose port registers lie more than 25 ps from the port
+  registers' mean moves to the tree net within 80 um whose arrival
+  brings them nearest the mean. The port registers are those on paths
+  from and to the top's ports; the walk stops at the banks, whose
+  registers are timed at their own pins.
 - The tree is read once more after these moves, with sizing alone.
+- The ungated port registers (the ready, held and reset synchronizer
+  registers) hang on the free clock's leaves at the die's east and west
+  edges, the latest of the tree. Each such leaf whose port registers lie
+  more than 15 ps from the mean gives them a leaf of their own: a BUFx6f
+  beside a free tree pin within 50 um, chosen for an arrival that with
+  the buffer's delay brings them nearest the mean, and chosen once more
+  with the delay that the estimate gives the buffer.
 
 The constraints drive each clock port with a BUFx4 RVT cell, which
 alone gives about 50 ps into the 11 fF of the shortest trunk wire, and

@@ -440,6 +440,11 @@ proc port_registers {} {
       foreach iterm [$net getITerms] {
         if {![$iterm $from]} continue
         set inst [$iterm getInst]
+        # A bank is a port of its own: its registers are timed at its pins
+        # and counted in its own run. Walking through it took in the 896
+        # crossbar output registers ahead of the banks, which pulled the
+        # mean 19 ps early at SS and the intake gates with it.
+        if {[[$inst getMaster] isBlock]} continue
         if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
           dict set found [$inst getName] $inst
           continue
@@ -509,7 +514,7 @@ proc pull_in_port_gates {window reach} {
   set moved 0
   dict for {name group} $groups {
     set late [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
-    if {$late <= $window} continue
+    if {abs($late) <= $window} continue
     set gate [[ord::get_db_block] findInst $name]
     set clock_pin [$gate findITerm CLK]
     set own_net [[$clock_pin getNet] getName]
@@ -539,17 +544,141 @@ if {$port_gate_window ne ""} {
 }
 
 # ----------------------------------------------------------------------
-# Scan order by clock leaf
+# Port leaves
 # ----------------------------------------------------------------------
-# The chains were stitched by place before the tree, so a shift hop could
-# run from an early leaf into a later one on another branch, which needs
-# hold cells at FF (173 of the 2,258 in run 35). The chains that the
-# settings list are stitched again now that the arrivals are known.
-if {[info exists scan_leaf_chains]} {
-  source flow/scan_stitch.tcl
-  reorder_chains_by_leaf $block $scan_leaf_chains $scan_chain_ends \
-    $scan_leaf_tolerance $scan_leaf_window $build/scan_chains.txt
+# The ready, held and reset registers on port paths sit behind no gate,
+# on the free clock's leaves at the die's east and west edges, which the
+# repeaters of the long branches make the latest of the tree: 44 to 69 ps
+# after the mean of the 807 port registers at SS (design review R35).
+# Moved to nearby upper nets, they read 110 ps of clock-pin slew there
+# (run 49). Each such leaf's registers get a leaf of their own instead: a
+# buffer beside the input pin of a free tree net nearby whose arrival,
+# with the buffer's delay, brings them nearest the mean. The buffer is
+# first chosen with the delay from the settings, then once more with the
+# delay that the estimate gives it.
+proc port_leaf_groups {} {
+  set times {}
+  set leaves [dict create]
+  foreach inst [port_registers] {
+    set time [rise_arrival "[$inst getName]/CLK"]
+    if {$time eq ""} continue
+    lappend times $time
+    if {[gate_of $inst] eq ""} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $time]
+    }
+  }
+  if {![llength $times]} { fail_stage "no clock arrival at any port register" }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $leaves]
+}
+
+proc port_leaf_taps {ungated} {
+  set block [ord::get_db_block]
+  set taps {}
+  dict for {net_name clock} $ungated {
+    set net [$block findNet $net_name]
+    if {[string match port_leaf_net_* $net_name]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} continue
+      set time [rise_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$time eq ""} continue
+      lassign [pin_centre $iterm] x y
+      lappend taps [list $net $inst $x $y $time $clock]
+    }
+  }
+  return $taps
+}
+
+proc best_tap {taps clock x y reach want skip} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net inst tx ty time tap_clock
+    if {$tap_clock ne $clock || [$net getName] eq $skip} continue
+    if {abs($tx - $x) + abs($ty - $y) > [ord::microns_to_dbu $reach]} continue
+    if {$best eq "" || abs($time - $want) < abs([lindex $best 4] - $want)} { set best $tap }
+  }
+  return $best
+}
+
+proc port_leaves {window reach cell delay} {
+  global dpl_displacement
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { fail_stage "no cell $cell for the port leaves" }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [port_leaf_groups] mean leaves
+  set ungated [ungated_tree_nets]
+  set taps [port_leaf_taps $ungated]
+  set made {}
+  set index 0
+  dict for {net_name members} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] - $mean}]
+    if {abs($offset) <= $window || ![dict exists $ungated $net_name]} continue
+    set pins [lmap member $members {[lindex $member 0] findITerm CLK}]
+    lassign [half_centre $pins] x y
+    set tap [best_tap $taps [dict get $ungated $net_name] $x $y $reach [expr {$mean - $delay}] $net_name]
+    if {$tap eq ""} {
+      puts [format "MIB-CLOCK %s: %d port registers %+.1f ps from the mean, no tree pin within %s um" $net_name [llength $members] $offset $reach]
+      continue
+    }
+    while {[$block findInst port_leaf_$index] ne "NULL" || [$block findNet port_leaf_net_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master port_leaf_$index]
+    set out [odb::dbNet_create $block port_leaf_net_$index]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 0]
+    [$buffer findITerm Y] connect $out
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $out
+    }
+    lassign [[lindex $tap 1] getLocation] tx ty
+    $buffer setLocation $tx $ty
+    $buffer setPlacementStatus PLACED
+    lappend made [list $buffer $pins $x $y [dict get $ungated $net_name] $net_name]
+    puts [format "MIB-CLOCK %s: %d port registers %+.1f ps from the mean, given leaf port_leaf_%d on %s at %.1f ps" \
+      $net_name [llength $members] $offset $index [[lindex $tap 0] getName] [lindex $tap 4]]
+    incr index
+  }
+  if {![llength $made]} return
+  detailed_placement -max_displacement $dpl_displacement
+  global_connect
+  # The second choice, with each buffer's own delay on the estimate.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [port_leaf_groups] mean leaves
+  set moved 0
+  foreach entry $made {
+    lassign $entry buffer pins x y clock old_net
+    set input [$buffer findITerm A]
+    set times [lmap pin $pins {rise_arrival "[[$pin getInst] getName]/CLK"}]
+    set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set own [expr {$arrival - [rise_arrival "[$buffer getName]/A"]}]
+    if {abs($arrival - $mean) <= $window / 2.0} continue
+    set tap [best_tap $taps $clock $x $y $reach [expr {$mean - $own}] $old_net]
+    if {$tap eq "" || [lindex $tap 0] eq [$input getNet]} continue
+    $input disconnect
+    $input connect [lindex $tap 0]
+    lassign [[lindex $tap 1] getLocation] tx ty
+    $buffer setLocation $tx $ty
+    incr moved
+  }
+  if {$moved} {
+    detailed_placement -max_displacement $dpl_displacement
+    global_connect
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [port_leaf_groups] mean leaves
+  set worst 0.0
+  foreach entry $made {
+    foreach pin [lindex $entry 1] {
+      set worst [expr {max($worst, abs([rise_arrival "[[$pin getInst] getName]/CLK"] - $mean))}]
+    }
+  }
+  puts [format "MIB-CLOCK %d port leaves, %d moved once more; their registers at most %.1f ps from the mean %.1f ps at SS" \
+    [llength $made] $moved $worst $mean]
 }
 
 # The balance, the trunk repair and the moved gates change loads after
@@ -561,6 +690,27 @@ if {[info exists clock_branch_reach]} {
 }
 if {$clock_slew_limit ne "" && $clock_driver_rounds > 0} {
   strengthen_on_placement $clock_build_slew $clock_driver_rounds 0
+}
+
+# The port leaves come after the last sizing, which moved them 10 to 15 ps
+# later when it ran after them, and ahead of the scan order, which reads
+# the arrivals.
+if {[info exists port_leaf_cell]} {
+  port_leaves $port_leaf_window $port_leaf_reach $port_leaf_cell $port_leaf_delay
+}
+
+# ----------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------
+# The chains were stitched by place before the tree, so a shift hop could
+# run from an early leaf into a later one on another branch, which needs
+# hold cells at FF (173 of the 2,258 in run 35). The chains that the
+# settings list are stitched again now that the arrivals are known.
+if {[info exists scan_leaf_chains]} {
+  source flow/scan_stitch.tcl
+  reorder_chains_by_leaf $block $scan_leaf_chains $scan_chain_ends \
+    $scan_leaf_tolerance $scan_leaf_window $build/scan_chains.txt
+  estimate_parasitics -placement
 }
 
 check_gate_chains $gate_chains

@@ -48,6 +48,15 @@ set clock_driver_rounds   4
 set clock_build_slew      55
 set port_gate_window      25
 set port_gate_reach       80
+# The ungated port registers' own leaves (design review R35): a leaf
+# whose port registers lie further than the window from the mean gets a
+# buffer beside a free tree pin at most the reach from them, chosen first
+# for the delay at SS. The reach stays under clock_branch_reach, so that
+# no repeater lands on the new leaf.
+set port_leaf_cell        BUFx6f_ASAP7_75t_L
+set port_leaf_window      15
+set port_leaf_reach       50
+set port_leaf_delay       22
 # After the tree, each chain runs from its latest leaf to its earliest.
 # A hop goes to a leaf with at most 5 ps of hold skew at SS where one is
 # left, and the hop itself has about 15 ps of hold slack at FF. The
