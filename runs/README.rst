@@ -112,6 +112,12 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                  latency balancing
 49   mib_engine  global route, ready   +10.0     -      +5.1    0         -       -        Closure of the top's timing and tree
                  registers moved
+50   mib_engine  global route, port    +8.7      -      +3.0    0         -       -        Closure of the top's timing and tree
+                 leaves before the
+                 last sizing
+51   mib_engine  global route, port    +4.7      -      +4.1    0         -       -        Closure of the top's timing and tree
+                 leaves after the
+                 last sizing
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the

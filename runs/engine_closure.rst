@@ -684,3 +684,48 @@ free clock's tree, whose clock pins read 109.7 and 112.6 ps at SS on the
 estimate, so the trial would fail sign-off's clock-pin slew instead. The
 ready registers need leaves of their own near the mean's arrival rather
 than a place on a long upper net.
+
+21 Runs 50 and 51: port leaves
+==============================
+
+Runs 50 and 51 took run 47's placement (the flow of 2696a89) again
+through the tree stage to global route, with the port leaves of design
+review R35 in a working copy; run 51's tree stage is the one committed
+in 1226801.
+
+A probe of run 47's tree stage showed two causes. The ungated port
+registers (16 ready, 16 held and the core reset synchronizer's first
+stage) hang on the free clock's leaves at the die's east and west edges,
+44 to 69 ps after the port registers' mean at SS. And the flow's walk
+from the ports to the port registers went on through the banks, which
+took in the 896 crossbar output registers ahead of them: 1,816
+registers with a mean 19 ps earlier than that of the 807 that remain
+once the walk stops at the banks, which is the set that sign-off counts
+(806 in run 46). The intake gates had been pulled toward that early
+mean, the gate of ``u_intake0`` stream 0 to 43 ps before the true mean.
+
+The walk now stops at the banks, a gate may move when its port registers
+lie more than 25 ps either side of the mean, and each free leaf whose
+port registers lie more than the window from the mean gives them a
+BUFx6f leaf of its own, beside the input pin of a free tree net within
+50 um whose arrival, with the buffer's delay, brings them nearest the
+mean (22 ps at first, then the delay that the estimate gives the
+buffer).
+
+In run 50 the leaves came before the repeated branches and the last
+sizing, with a window of 25 ps: 7 leaves, at most 23.4 ps from the mean
+when they were made, but the later sizing moved them to 28 to 39 ps after
+it. Global route: no overflow, +8.7 ps of setup and +3.0 ps of hold.
+
+Run 51 makes the leaves after the last sizing and before the scan order,
+with a window of 15 ps. On its global-route database, with the placement
+estimate at SS, the 807 port registers lie within -33.0 and +25.3 ps of
+their mean of 458.8 ps (run 47: 62.8 ps), the worst being the vector gate
+of combiner 1 early and the east intakes' leaves late. Near the edges
+the free tree pins within 50 um arrive at about 402 to 407 ps or 450 to
+459 ps and nothing between, so the leaves land 15 to 33 ps early in the
+west and 20 to 25 ps late in the east. The worst tree pin reads 55.0 ps
+at SS (flow limit 70). The tree repair took 1,102 hold buffers (run 46:
+900) and global route 52. Global route ended with no overflow, +4.7 ps of
+setup and +4.1 ps of hold.
+
