@@ -118,6 +118,10 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 51   mib_engine  global route, port    +4.7      -      +4.1    0         -       -        Closure of the top's timing and tree
                  leaves after the
                  last sizing
+52   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+52   mib_engine  routed, ECO, GDS,     -3.2      -9.4   +4.3    0         -       -        Closure of the top's timing and tree
+                 sign-off fails
+                 setup only
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the

@@ -729,3 +729,36 @@ at SS (flow limit 70). The tree repair took 1,102 hold buffers (run 46:
 900) and global route 52. Global route ended with no overflow, +4.7 ps of
 setup and +4.1 ps of hold.
 
+22 Run 52 from a clean checkout
+===============================
+
+Run 52 is one ``make -j2 JOBS=6 signoff`` from a clean clone of 97043ba,
+which holds the port leaves of section 21. The bank gave ``SIGNOFF
+PASS`` with 28 checks, at +12.6 ps of setup and +14.7 ps of hold, as in
+run 46.
+
+The top's flow reproduced run 51's tree stage: 10 port leaves, their
+registers at most 32.8 ps from the mean of 459.9 ps at SS. Global route
+ended with no overflow, +10.4 ps of setup and +4.9 ps of hold after its
+repair (161 hold buffers). Detailed route took 65 minutes and peaked at
+42.1 GB. The routed layout read -2.0 ps of setup, -5.6 ps of hold, 60
+pins over their slew limit and 2 tree nets over 65 ps. The ECO's first
+pass edited 161 cells and rerouted 292 nets in three routing rounds
+(2,367 s) and left -5.4 ps of setup, +4.3 ps of hold and no slew miss;
+the second edited 16 cells and rerouted 2 nets in one round (1,088 s)
+and left -3.2 ps of setup.
+
+Sign-off of the top passed every check but slack. Clocks passed all 16
+items, the clock-pin slew at TT and the port-register skew among them,
+and electrical passed all 13, the south output buffers among them: both
+of run 46's failures are gone. Setup at SS missed by 3.2 ps on 5 of
+15,487 endpoints (-9.4 ps in all), the worst from
+``u_combiner2/vector[3]`` to ``octets[7]`` of combiner 2's class 12
+slot: 933 ps of the combiner's delta logic, with the slot register
+clocked at 445 ps and the vector register at 487 ps at SS. The flow
+read the same -3.2 ps after its ECO. Both ECO passes stopped their setup
+repair with RSZ-0075 on the slot's ``_125_`` (an AO21x2 with a fanout of
+8), and each made one pin swap that the estimate credited with the whole
+miss and the routed extraction did not; it is the class of path that
+missed in run 35 (class 3). The miss stands in signoff/pending.
+

@@ -21,8 +21,9 @@ FF. Two of the project's own targets are missed: the idle power (25.7% of
 the workload's for the engine, 38.4% for the top alone, against 15%) and
 the flow's own 70 ps limit on the slew at every clock tree pin (8 of 9,989
 pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps). The main
-branch has moved on for both targets, and its last whole run (run 46)
-does not yet pass at the top (section "After release 1.0").
+branch has moved on for both targets. Its last whole run (run 52) gave
+`SIGNOFF PASS` at the bank and failed the top only on setup, by 3.2 ps
+on 5 endpoints (section "After release 1.0").
 
 ## Targets and results
 
@@ -89,9 +90,10 @@ Open, with each item's best figure and cause in signoff/pending:
   at 70.8 to 93.7 ps. In run 46, 24 pins, worst 122.5 ps. The repeater
   rows and repeated branches after run 46 read at most 54.9 ps on the
   global-route estimate (run 47) and wait for a whole run.
-- The top's sign-off at the current RTL (run 46): the clock-pin slew at
-  TT and one port buffer's slew, each answered after run 46 and not yet
-  in a routed run.
+- The top's sign-off at the current RTL: run 52 passes every check but
+  setup at SS, which misses by 3.2 ps on 5 endpoints of combiner 2's
+  class 12 slot, where the ECO's setup repair stops with RSZ-0075. Run
+  46's clock-pin slew and port buffer slew items pass in run 52.
 
 runs/mutants.rst lists the surviving mutants.
 
@@ -150,9 +152,26 @@ global-route estimate, over sign-off's 50 ps, until the ready registers'
 leaves are balanced as the status input gates are. Run 48 built the tree
 without its latency balancing, which took the free tree from 195
 drivers to 84 at the cost of 108 ps of port-register spread
-(runs/engine_closure.rst, section 19). The figures in the
-table above remain release 1.0's, which is the signed-off state; the
-open items stand in signoff/pending.
+(runs/engine_closure.rst, section 19).
+
+The ready, held and reset registers on port paths now get leaves of
+their own, and the flow's walk to the port registers stops at the banks,
+whose crossbar registers had pulled its mean 19 ps early (design review
+R35; runs/engine_closure.rst, section 21). Run 51 took this to global
+route with the 807 port registers within -33.0 and +25.3 ps of their
+mean on the estimate at SS.
+
+Run 52, one `make -j2 JOBS=6 signoff` from a clean clone of 97043ba,
+is the first whole run with the repeaters and the port leaves
+(runs/engine_closure.rst, section 22). The bank gave `SIGNOFF PASS`
+again. At the top every sign-off check passed but slack: the clock-pin
+slew, the port-register skew and the south output buffers that failed
+run 46 all pass. Setup at SS missed by 3.2 ps on 5 of 15,487 endpoints,
+on a path of 933 ps from combiner 2's vector register into its class 12
+slot, whose register is clocked 42 ps before the vector register. The
+ECO's setup repair stopped there with RSZ-0075, and the flow read the
+same -3.2 ps. The figures in the table above remain release 1.0's,
+which is the signed-off state; the open items stand in signoff/pending.
 
 ## Tools
 
@@ -165,7 +184,7 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (16 to 22 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run, 1,082 s on 571a08b beside two release runs, 1,281 s on 8e135b4 alone, 1,364 s on e0a8185 beside a global-route run): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (16 to 22 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run, 1,082 s on 571a08b beside two release runs, 1,281 s on 8e135b4 alone, 1,364 s on e0a8185 beside a global-route run, 1,211 s on 97043ba beside a sign-off run): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
 | `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
