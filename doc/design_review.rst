@@ -456,20 +456,20 @@ R34  Section 2.1 of the integration notes    minor     Section 2.1 gives the clo
      input, which the modelled BUFx4 drives
      at 19.5 ps at SS. The arrivals of
      section 2.2 are run 42's.
-R35  The repeaters of R30 on the free        serious   Fixed in the flow, open until a     sign-off port_skew on
-     clock's branches delay the 16 ready               routed run. The walk stops at the   the first routed run
-     registers, which hang on that tree,               banks. After the last sizing, each  with the change
-     and not the status input registers                free leaf whose port registers lie
-     behind their gates. On run 47's                   over 15 ps from the mean gives
-     global-route database, with the                   them a BUFx6f leaf of their own
-     placement estimate at SS,                         beside a free tree pin within 50
-     ``u_intake0/status_ready[2]`` lies                um, chosen for the mean. Run 51 at
-     62.8 ps from the mean of the 784                  global route: 10 such leaves, the
-     status input and ready registers,                 807 port registers within -33.0
-     where run 46's lay at 40.5 ps and                 and +25.3 ps of their mean on the
-     sign-off read 32.4 ps. Sign-off allows            placement estimate at SS, worst
-     50 ps. The flow's own mean also took              tree pin 55.0 ps, setup +4.7 ps
-     in the 896 crossbar output registers              and hold +4.1 ps after repair.
+R35  The repeaters of R30 on the free        serious   Fixed. The walk stops at the        sign-off port_skew and
+     clock's branches delay the 16 ready               banks. After the last sizing, each  slew, run 52
+     registers, which hang on that tree,               free leaf whose port registers lie
+     and not the status input registers                over 15 ps from the mean gives
+     behind their gates. On run 47's                   them a BUFx6f leaf of their own
+     global-route database, with the                   beside a free tree pin within 50
+     placement estimate at SS,                         um, chosen for the mean. Run 51 at
+     ``u_intake0/status_ready[2]`` lies                global route: the 807 port
+     62.8 ps from the mean of the 784                  registers within -33.0 and +25.3
+     status input and ready registers,                 ps of their mean at SS. Run 52's
+     where run 46's lay at 40.5 ps and                 sign-off: port-register skew 43.2
+     sign-off read 32.4 ps. Sign-off allows            ps at SS, 36.3 at TT and 32.1 at
+     50 ps. The flow's own mean also took              FF, clock-pin slew 53.6 ps at TT.
+     in the 896 crossbar output registers
      ahead of the banks (its walk from the
      ports went through them), 19 ps
      earlier than the 807 port registers

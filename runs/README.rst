@@ -119,7 +119,7 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                  leaves after the
                  last sizing
 52   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
-52   mib_engine  routed, ECO, GDS,     -3.2      -9.4   +4.3    0         -       -        Closure of the top's timing and tree
+52   mib_engine  routed, ECO, GDS,     -3.2      -9.4   +1.2    0         0       5,706    Closure of the top's timing and tree
                  sign-off fails
                  setup only
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================

@@ -748,10 +748,14 @@ pass edited 161 cells and rerouted 292 nets in three routing rounds
 the second edited 16 cells and rerouted 2 nets in one round (1,088 s)
 and left -3.2 ps of setup.
 
-Sign-off of the top passed every check but slack. Clocks passed all 16
-items, the clock-pin slew at TT and the port-register skew among them,
-and electrical passed all 13, the south output buffers among them: both
-of run 46's failures are gone. Setup at SS missed by 3.2 ps on 5 of
+Sign-off of the top passed every check but slack (28 passed, DRC
+clean, 38,168 placed cells, IR drop 1.31%, 72.0 mW). Clocks passed all
+16 items: clock-pin slew 53.6 ps at TT (limit 60; run 46: 62.0) at
+``u_intake1/held[1]``, and port-register skew 43.2 ps at SS, 36.3 at TT
+and 32.1 at FF (limit 50), the worst at ``u_intake2/status_ready[0]``,
+whose east leaf lies late. Electrical passed all 13 items, the south
+output buffers among them: both of run 46's failures are gone. Hold at FF
+read +1.2 ps. Setup at SS missed by 3.2 ps on 5 of
 15,487 endpoints (-9.4 ps in all), the worst from
 ``u_combiner2/vector[3]`` to ``octets[7]`` of combiner 2's class 12
 slot: 933 ps of the combiner's delta logic, with the slot register
@@ -761,4 +765,16 @@ repair with RSZ-0075 on the slot's ``_125_`` (an AO21x2 with a fanout of
 8), and each made one pin swap that the estimate credited with the whole
 miss and the routed extraction did not; it is the class of path that
 missed in run 35 (class 3). The miss stands in signoff/pending.
+
+The project's own checks in the same run: flat timing across both
+levels met SS and TT in both modes, shift included, which the corrected
+check timed for the first time in a whole run, and missed two items.
+Setup at SS in the functional mode reads the -3.2 ps path above, and
+hold at FF reads -0.2 ps in both modes on the hop from
+``u_bank3/rsp_data[41]`` to ``u_regport_core/response[41]``, where the
+top alone read +1.2 ps against the bank's view. The slew at every clock
+tree pin missed the flow's 70 ps on one pin of 10,433: 70.4 ps at SS at
+the input of a repeater in combiner 3's move gate tree (65.0 ps at TT,
+64.3 ps at FF). The SLVT share of the top is 2.36%, scan shift passes on
+all 20 chains, and the channels stay at 11.976 um.
 

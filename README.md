@@ -87,9 +87,11 @@ Open, with each item's best figure and cause in signoff/pending:
 - The flow's own 70 ps limit on every clock tree pin: in release 1.0 the
   two trunk inputs (162.6 and 156.5 ps at SS), which a BUFx4 port driver
   and 130 um of M5 up the south channel bound, and six tree buffer inputs
-  at 70.8 to 93.7 ps. In run 46, 24 pins, worst 122.5 ps. The repeater
-  rows and repeated branches after run 46 read at most 54.9 ps on the
-  global-route estimate (run 47) and wait for a whole run.
+  at 70.8 to 93.7 ps. In run 46, 24 pins, worst 122.5 ps. With the
+  repeater rows and repeated branches, run 52 has one pin over, at 70.4
+  ps.
+- Flat timing across both levels: hold at FF -0.2 ps on the hop from
+  bank 3's response data into the register port (run 52).
 - The top's sign-off at the current RTL: run 52 passes every check but
   setup at SS, which misses by 3.2 ps on 5 endpoints of combiner 2's
   class 12 slot, where the ECO's setup repair stops with RSZ-0075. Run
@@ -170,7 +172,9 @@ run 46 all pass. Setup at SS missed by 3.2 ps on 5 of 15,487 endpoints,
 on a path of 933 ps from combiner 2's vector register into its class 12
 slot, whose register is clocked 42 ps before the vector register. The
 ECO's setup repair stopped there with RSZ-0075, and the flow read the
-same -3.2 ps. The figures in the table above remain release 1.0's,
+same -3.2 ps. Of the project's own checks, flat timing missed hold at FF
+by 0.2 ps on one bank hop, and the slew at every clock tree pin missed
+70 ps at SS on one pin of 10,433, by 0.4 ps. The figures in the table above remain release 1.0's,
 which is the signed-off state; the open items stand in signoff/pending.
 
 ## Tools
