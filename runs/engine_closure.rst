@@ -778,3 +778,12 @@ the input of a repeater in combiner 3's move gate tree (65.0 ps at TT,
 64.3 ps at FF). The SLVT share of the top is 2.36%, scan shift passes on
 all 20 chains, and the channels stay at 11.976 um.
 
+Idle power, from ``make targets-power-engine`` in the same run at TT:
+16.8% for the engine (idle 3.499 mW, workload 20.766 mW) and 20.8% for
+the top alone (idle 2.267 mW, of it 1.878 mW in clock nets; workload
+10.894 mW), against 16.1% and 19.5% in run 46. The repeaters and port
+leaves added about 0.19 mW at idle, near the 0.25 mW that section 13 of
+the idle power record expected. The bank stays at 12.5%. The whole run
+took 17,638 s and ended with ``make`` failing on the top's sign-off and
+on the three own checks above.
+

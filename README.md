@@ -81,6 +81,7 @@ Open, with each item's best figure and cause in signoff/pending:
 
 - Idle power: 25.7% for the engine and 38.4% for the top alone in
   release 1.0 (run 42), 16.1% and 19.5% with the unit gates (run 46),
+  16.8% and 20.8% with the clock repeaters and port leaves (run 52),
   against 15%. The top's free clock tree draws most of what is left, the
   most in the delay chains that balance the combiners' data gates
   (runs/engine_idle_power.rst, section 13).
@@ -174,7 +175,9 @@ slot, whose register is clocked 42 ps before the vector register. The
 ECO's setup repair stopped there with RSZ-0075, and the flow read the
 same -3.2 ps. Of the project's own checks, flat timing missed hold at FF
 by 0.2 ps on one bank hop, and the slew at every clock tree pin missed
-70 ps at SS on one pin of 10,433, by 0.4 ps. The figures in the table above remain release 1.0's,
+70 ps at SS on one pin of 10,433, by 0.4 ps. Idle power reads 16.8% for
+the engine and 20.8% for the top alone, the repeaters and port leaves
+adding about 0.19 mW at idle. The figures in the table above remain release 1.0's,
 which is the signed-off state; the open items stand in signoff/pending.
 
 ## Tools
