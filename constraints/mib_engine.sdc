@@ -19,8 +19,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
-# Selects capture or shift through every scan flop and clock gate.
-set_case_analysis $mib_scan_enable [get_ports scan_en]
+# In capture, scan_en holds every scan flop and clock gate at 0. In
+# shift it holds the scan flops' SE pins at 1 and leaves the clock
+# gates' test enables free, since OpenSTA passes no clock edge through
+# an ICG whose SE is held at 1 and would leave every register behind a
+# gate untimed. An open gate delays the clock as it does in shift, and
+# the path from scan_en to each gate's SE pin is timed. A netlist
+# without scan flops, before they are swapped in, holds no pin in shift.
+set mib_scan_case [get_ports scan_en]
+if {$mib_scan_enable} {
+  set mib_scan_case [get_pins -quiet -filter "direction == input && name == SE" -of_objects \
+    [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]]
+}
+if {[llength $mib_scan_case]} {
+  # Capture or shift, as the mode sets: the scan_en port in capture, the
+  # scan flops' SE pins in shift.
+  set_case_analysis $mib_scan_enable $mib_scan_case
+}
 
 # ----------------------------------------------------------------------
 # Derates

@@ -212,7 +212,9 @@ def words(text):
 
 
 def exception_key(text):
-    """Command, flags and named objects of a timing exception."""
+    """Command, flags and named objects of a timing exception. A source
+    that names its objects by a variable, whose value the mode sets, has
+    the variable in place of the names."""
     tokens = words(text)
     flags, objects, pending = set(), [], ""
     for token in tokens[1:]:
@@ -226,7 +228,20 @@ def exception_key(text):
                 names += (braced or bare).split()
             objects.append((pending, tuple(sorted(names))))
             pending = ""
+        elif token.startswith("$") and (pending or tokens[0] != "set_case_analysis" or token != tokens[1]):
+            objects.append((pending, ("$",)))
+            pending = ""
     return (tokens[0], tuple(sorted(flags)), tuple(sorted(objects)))
+
+
+def same_exception(source, written):
+    """Whether a written exception is the source's: the same command,
+    flags and objects, where a variable of the source stands for any
+    names in the same place."""
+    if source[:2] != written[:2] or len(source[2]) != len(written[2]):
+        return False
+    return all(mine == theirs or (mine[1] == ("$",) and mine[0] == theirs[0])
+               for mine, theirs in zip(source[2], written[2]))
 
 
 def source_exceptions(paths):
@@ -281,7 +296,7 @@ def constraints(arguments):
     placed = set()
     section = []
     for key, comment, path in reasons:
-        matches = [index for index, (raw_key, _) in enumerate(raw_exceptions) if raw_key == key]
+        matches = [index for index, (raw_key, _) in enumerate(raw_exceptions) if same_exception(key, raw_key)]
         if not matches:
             fail(f"{name}: the exception '{' '.join(map(str, key))}' of {path} was not written")
         section += ["# " + line for line in comment]

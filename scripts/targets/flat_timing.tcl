@@ -79,26 +79,12 @@ dict for {clock pins} [::clock_arrival::latencies] {
 
 source constraints/mib_engine.$mode.sdc
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, so in shift the registers behind the top's unit gates went
-# untimed, and no path reached the banks' inputs in run 46. The case
-# moves from the scan_en port to the scan flops' SE pins, and the gates'
-# test enables stay free. An open gate delays the clock as in shift. The
-# mode holds scan_en at 1 throughout, so no path starts at the port, as
-# under the case.
+# In shift the constraints hold the scan flops' SE pins, the banks'
+# among them, and leave the clock gates' test enables free, so that the
+# registers behind every gate are timed.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set flop_pins {}
-  set gate_pins 0
-  foreach pin [get_pins -hierarchical -quiet */SE] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {[string match ICG* [get_name $cell]]} { incr gate_pins; continue }
-    lappend flop_pins $pin
-  }
-  if {![llength $flop_pins]} { stop $name "no scan flop SE pin found" }
-  set_case_analysis 1 $flop_pins
-  puts [format "NOTE  %-34s held at 1 on %d scan flop SE pins, free on %d clock gate SE pins" "scan_en" [llength $flop_pins] $gate_pins]
+  if {![llength $mib_scan_case]} { stop $name "no scan flop SE pin held in shift" }
+  puts [format "NOTE  %-34s held at 1 on %d scan flop SE pins" "scan_en" [llength $mib_scan_case]]
 }
 
 # The banks' row SRAMs have a typical view only, so their arcs carry the
