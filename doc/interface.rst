@@ -13,8 +13,10 @@ Zincite-MIB Engine Interface
 streams on the west edge and the TX streams on the east edge. A register
 port on the south edge reads and clears counters. The streams and all
 counting logic run on ``clk`` at 1.0 GHz, and the register port runs on
-``mgmt_clk`` at 250 MHz, asynchronous to ``clk``. The fields of a status
-vector and the counters that each vector updates are given in the
+``mgmt_clk`` at 250 MHz, asynchronous to ``clk``. ``mgmt_clk`` may stop
+between any two of its edges while ``clk`` runs. Counting goes on, and an
+access in flight completes once ``mgmt_clk`` runs again. The fields of a
+status vector and the counters that each vector updates are given in the
 Zincite-MIB Statistics Engine specification, sections 2 and 3.
 
 1.1 mib_engine
@@ -96,13 +98,17 @@ contract below, for any mix of cast, priority, queue, size class and
 error flags.
 
 - Two transfers of one stream are at least 6 ``clk`` cycles apart.
-- Each stream carries on average at most 14 bytes of frame length per
-  cycle over any window of 2048 cycles.
+- A vector of L bytes comes at least L / 14 cycles after the previous
+  vector of its stream, and L is at most 9,216.
 
-A 64-byte stream at 100 Gb/s sends one vector every 6.72 cycles, so all
-sixteen streams at 64-byte line rate are inside the contract. So are all
-sixteen at a steady 6-cycle spacing. A stream that breaks the contract can
-see ``ready`` low, and its vectors are then taken as ``ready`` allows.
+A stream at 100 Gb/s line rate with frames of up to 9,216 bytes is inside
+the contract, since a frame of L bytes takes (L + 20) / 12.5 cycles on the
+link. So are all sixteen streams at a steady 6-cycle spacing with frames
+of up to 84 bytes. Longer frames are counted exactly, but their streams
+can see ``ready`` low.
+
+The promises of this section and of section 5.1 hold once every stream
+has kept the contract for 4,096 cycles.
 
 3 Register port
 ===============
@@ -139,7 +145,8 @@ and edge T the first that samples it low after ``reg_ack`` has risen.
 Edge         Event
 ===========  ================================================================
 S            ``reg_req``, ``reg_addr`` and ``reg_clear`` sampled
-S+4 to S+7   ``reg_ack`` high, with ``reg_rdata`` and ``reg_error`` valid
+S+4 to S+7   ``reg_ack`` driven high at one of these edges, with ``reg_rdata``
+             and ``reg_error`` valid
 T            ``reg_req`` sampled low, ``reg_ack`` driven low
 T+1          first edge at which the host can sample ``reg_ack`` low
 ===========  ================================================================
@@ -147,9 +154,8 @@ T+1          first edge at which the host can sample ``reg_ack`` low
 Between S and the rise of ``reg_ack``, the core side synchronizes the
 request, reads the bank and answers with a done level, which the
 management side synchronizes before it raises ``reg_ack``. The port is
-idle again once the done level has returned low, about 30 ``clk`` cycles
-after the access began. A request raised before then is held until the
-port is idle, and the wait adds to its latency.
+idle again by edge T+1, so a request raised after ``reg_ack`` is sampled
+low is never held.
 
 On the core side the bank read takes a fixed 6 ``clk`` cycles from the
 top's request register to its return register, for every bank and frame
@@ -236,7 +242,9 @@ Both resets may be applied together, in either order and with any
 overlap. Each then follows its own timeline below, and the order of the
 two releases is free. A request held on the register port through both
 is served once the management side is out of reset and the core side
-takes requests, and it returns zero with ``reg_error`` low.
+takes requests. It returns zero with ``reg_error`` low if the management
+side is out of reset by edge R+70, and otherwise the counter's value when
+it is served.
 
 4.2 Core reset
 --------------
@@ -288,8 +296,9 @@ register port is held there and served once the core side takes requests
 Edge M is the first ``mgmt_clk`` edge that samples ``mgmt_rst_n`` low and
 edge Q the first that samples it high. As in the core, the synchronized
 management reset changes at M+1 and Q+1, and the management reset
-register one edge later. From edge M+3 ``reg_ack`` is low and ``reg_req``
-is ignored. Edge Q+3 is the first edge at which ``reg_req`` is taken.
+register one edge later. From edge M+3 ``reg_ack`` is driven low and
+``reg_req`` is ignored. Edge Q+3 is the first edge at which ``reg_req``
+is taken.
 
 A management reset leaves the core running and the counters as they are.
 A core access in flight completes, and its response is discarded. The
@@ -321,9 +330,10 @@ testbench can rely on the rules below.
   accepted on its stream, modulo 2^56, for some n that never falls. A
   poisoned slot is the exception while it stays poisoned.
 - Once a stream has made no transfer for 512 cycles, with every stream
-  inside the traffic contract, every vector it has accepted is counted.
-  The bound covers the flush limit of 256 cycles, three batches of other
-  streams in the combiner, and the crossbar and bank queue.
+  inside the traffic contract (section 2.2), every vector it has accepted
+  is counted. The bound covers the flush limit of 256 cycles, three
+  batches of other streams in the combiner, and the crossbar and bank
+  queue.
 
 5.2 Cases
 ---------
@@ -346,9 +356,11 @@ two streams at one bank                           Order free, both counted. Thei
 two combiners at one crossbar output              Order free (round robin), both counted.
 request held across a core reset                  Served once the core side takes requests,
                                                   returning zero with ``reg_error`` low. If the
-                                                  management side captured the response before the
-                                                  core reset, that response is returned instead.
-                                                  Exactly one ``reg_ack``.
+                                                  management side samples the done level high
+                                                  before ``clk`` edge A+3, it returns that
+                                                  response, with ``reg_ack`` driven by the second
+                                                  ``mgmt_clk`` edge after edge A+3. Exactly one
+                                                  ``reg_ack``.
 request held across a management reset            Served from edge Q+3, or once the synchronized
                                                   done level is low, as a new access returning the
                                                   counter at that time. A read with clear cut short

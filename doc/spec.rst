@@ -80,19 +80,20 @@ and 1 take RX and intakes 2 and 3 take TX.
 2.4 Traffic contract
 --------------------
 
-Every ``*_status_ready`` stays high, once the engine is up, while each
-stream keeps to the contract below. This covers every mix of cast,
-priority, queue, size class and errors.
+Once the engine is up and every stream has kept the contract below for
+4,096 cycles, every ``*_status_ready`` stays high while each stream keeps
+to it. This covers every mix of cast, priority, queue, size class and
+errors.
 
 - Vectors of one stream are at least 6 cycles apart.
-- Each stream carries on average at most 14 bytes of frame length per
-  cycle over any window of 2048 cycles.
+- A vector of L bytes comes at least L / 14 cycles after the previous
+  vector of its stream, and L is at most 9,216.
 
-A 64-byte stream at 100 Gb/s sends one vector every 6.72 cycles, since a
-frame and its 20 bytes of preamble and gap take 6.72 ns. The engine also
-holds ready high with all sixteen streams at a steady 6-cycle spacing.
-A stream whose vectors break the contract can see ready low. The engine
-never drops a vector that it has accepted.
+A stream at 100 Gb/s line rate with frames of up to 9,216 bytes is inside
+the contract, since a frame of L bytes takes (L + 20) / 12.5 cycles on the
+link. So are all sixteen streams at a steady 6-cycle spacing with frames
+of up to 84 bytes. Longer frames are counted exactly, but their streams
+can see ready low. The engine never drops a vector that it has accepted.
 
 3 Counters
 ==========
@@ -390,8 +391,8 @@ request, so the exchange is four-phase.
 
 Each clock has its own active-low reset input, ``rst_n`` and
 ``mgmt_rst_n``. Each is synchronized in two stages in its own domain and
-then applied synchronously. The effects of each reset alone are listed
-below.
+then applied synchronously. Edge A is the first ``clk`` edge that samples
+``rst_n`` low. The effects of each reset alone are listed below.
 
 ===========  ====================================================================
 Reset        Effect
@@ -400,15 +401,17 @@ rst_n        Clears the FIFOs, combiners, crossbar and the core side of the
              register port, and resets the banks, whose sweep sets every
              counter to zero. Ready is low from the reset until the engine
              is up. A request held on the register port is served after the
-             reset and returns zero, unless its response was captured before
-             the reset, in which case that response is returned. Either
-             way the request gets exactly one acknowledge.
-mgmt_rst_n   Clears the management side of the register port. ``reg_ack``
-             is low during the reset and requests are ignored. A core
-             access in flight completes, and its response is discarded.
-             Counters keep their values. A read with clear cut short by the
-             reset may or may not have cleared its counter, and the request
-             repeated after the reset returns the value at that time.
+             reset and returns zero. If the management side samples the done
+             level high before ``clk`` edge A+3, it returns that response,
+             with ``reg_ack`` driven by the second ``mgmt_clk`` edge after
+             edge A+3. Either way the request gets exactly one acknowledge.
+mgmt_rst_n   Clears the management side of the register port. From the fourth
+             ``mgmt_clk`` edge that samples ``mgmt_rst_n`` low, ``reg_ack`` is
+             driven low and requests are ignored. A core access in flight
+             completes, and its response is discarded. Counters keep their
+             values. A read with clear cut short by the reset may or may not
+             have cleared its counter, and the request repeated after the
+             reset returns the value at that time.
 ===========  ====================================================================
 
 The minimum lengths are listed below. The management reset must outlast
@@ -511,7 +514,8 @@ toggles only its input buffer.
 ========
 
 ``SLOTS`` is set from the first synthesis to come nearest 24,000 cells per
-bank. The counts and the choice are recorded in the run records.
+bank. The chosen value is 16. The cell counts are recorded in the run
+records.
 
 10 Ports
 ========
@@ -944,12 +948,14 @@ banks reach the south pins over 130 um of channel without a repeater.
 ---------------
 
 A bank completes one row update every 2 cycles, so it can take 0.5 delta
-vectors per cycle. Every vector adds to one row in each bank, and a batch
-merges up to eight vectors of a stream into one delta vector per bank. A
-register access takes about 30 core cycles, so a bank polled without
-pause sees one request in 30 cycles, which is 1/15 (6.7%) of its read
-cycles. The load per bank is the vector rate of all streams divided by
-eight, plus the register requests. It is listed below.
+vectors per cycle. Sixteen streams flooding vectors that each make a batch
+of their own reach 0.5 vectors per cycle, the banks' rate. Every vector
+adds to one row in each bank, and a batch merges up to eight vectors of a
+stream into one delta vector per bank. A register access takes about 30
+core cycles, so a bank polled without pause sees one request in 30
+cycles, which is 1/15 (6.7%) of its read cycles. The load per bank is
+the vector rate of all streams divided by eight, plus the register
+requests. It is listed below.
 
 ==============================  ===========  ==========  ======  =========
 Case                            Vectors per  Register    Load    Share of
@@ -968,6 +974,10 @@ credit loop never limits the load.
 A combiner reads one vector per cycle from its FIFO. Its four streams
 bring 4 / 6.72 = 0.60 vectors per cycle at 64-byte line rate, and 0.67 at
 a steady 6-cycle spacing.
+
+Under the contract a batch carries at most 9,216 bytes plus 14 for each
+cycle between the arrival of its first vector and its selection (about
+300 at most), which stays below 16,383, so no batch closes early.
 
 A stream becomes eligible at eight vectors. It then waits for at most
 three batches of the other streams, each of about nine cycles (eight
