@@ -343,6 +343,12 @@ inverts at every flop of a chain. No chain mixes clocks, and no chain ends
 on the first stage of a synchronizer. Sign-off checks equivalence with
 ``scan_en`` held low, since the scan ports are added at layout.
 
+The ``shift`` constraints hold the SE pin of every scan flip-flop at 1 by
+case analysis and leave the test enables of the clock gates free, so the
+clock reaches every register through its open gate and every register
+and SRAM data pin is timed. The path from ``scan_en`` to each clock gate
+is timed as well. The ``func`` constraints hold ``scan_en`` itself at 0.
+
 8 Macros
 ========
 

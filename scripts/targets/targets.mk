@@ -16,10 +16,11 @@ targets_log = 2>&1 | tee $(TARGETS_OUT)/$(1).log
 .PHONY: targets targets-bank targets-engine
 targets: targets-bank targets-engine
 
-targets-bank: targets-slvt-bank targets-utilization targets-power-bank targets-scan-bank targets-clock-slew-bank
+targets-bank: targets-slvt-bank targets-utilization targets-power-bank targets-scan-bank targets-clock-slew-bank \
+	targets-mode-bank
 
 targets-engine: targets-slvt-engine targets-channels targets-power-engine targets-scan-engine targets-flat \
-	targets-clock-slew-engine
+	targets-clock-slew-engine targets-mode-engine
 
 $(TARGETS_OUT):
 	mkdir -p $@
@@ -105,6 +106,23 @@ targets-clock-slew-bank: | $(TARGETS_OUT)
 
 targets-clock-slew-engine: | $(TARGETS_OUT)
 	$(call clock_slew,mib_engine)
+
+# ----------------------------------------------------------------------
+# Setup checks in each mode
+# ----------------------------------------------------------------------
+# Every register and SRAM data pin that case analysis leaves free must
+# have a setup check in both modes.
+mode_checks = status=0; for mode in func shift; do \
+	  ( set -o pipefail; $(TARGETS_ENV) MIB_LEVEL=$(1) MIB_MODE=$$mode \
+	    $(TARGETS_STA) scripts/targets/mode_checks.tcl 2>&1 | tee $(TARGETS_OUT)/mode_checks_$(1)_$$mode.log ) || status=1; \
+	done; exit $$status
+
+.PHONY: targets-mode-bank targets-mode-engine
+targets-mode-bank: | $(TARGETS_OUT)
+	$(call mode_checks,mib_bank)
+
+targets-mode-engine: | $(TARGETS_OUT)
+	$(call mode_checks,mib_engine)
 
 # ----------------------------------------------------------------------
 # Flat timing across both levels

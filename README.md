@@ -196,7 +196,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
 | `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
 | `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each level on its own with `--record` (runs/signoff.csv), then the project's own target checks; fails if any part fails (hours; run it with `-j2`, so that the bank's sign-off runs beside the top's flow) |
-| `make targets` | the project's own checks: SLVT share, utilization, channels, idle power and read latency, scan shift, slew at every clock tree pin, flat timing |
+| `make targets` | the project's own checks: SLVT share, utilization, channels, idle power and read latency, scan shift, slew at every clock tree pin, flat timing, a setup check at every register and SRAM data pin in each mode |
 | `make handoff` | the hand-off views of both levels (below), from the final databases |
 | `make handoff-risks` | the figures of the four known risks and of the port budgets at each bank placement |
 | `make cases` | regenerates tests/cases/ from the reference model |
