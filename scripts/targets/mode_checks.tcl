@@ -2,14 +2,16 @@
 # mode_checks.tcl               Setup checks of register data pins
 # ======================================================================
 # Usage: sta -exit scripts/targets/mode_checks.tcl, with MIB_LEVEL and
-# MIB_MODE (func or shift) set.
+# MIB_MODE (func or shift) set. MIB_SDC may name another file of the
+# mode, such as a hand-off view.
 source scripts/targets/libraries.tcl
 set level $::env(MIB_LEVEL)
 set mode  $::env(MIB_MODE)
 set name  "mode_checks $level $mode"
 set failed 0
 
-need $name $build/$level/final.v constraints/$level.$mode.sdc
+set sdc [expr {[info exists ::env(MIB_SDC)] ? $::env(MIB_SDC) : "constraints/$level.$mode.sdc"}]
+need $name $build/$level/final.v $sdc
 read_corner SS $name
 if {$level eq "mib_engine"} {
   set view $build/mib_bank/views/mib_bank_ss.lib
@@ -19,7 +21,7 @@ if {$level eq "mib_engine"} {
 read_verilog $build/$level/final.v
 if {[catch {link_design $level} message]} { stop $name "link failed: $message" }
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $sdc
 
 # ----------------------------------------------------------------------
 # Data pins
