@@ -54,8 +54,6 @@ if {$clock_slew_limit ne ""} {
 
 if {$setup_slack >= 0 && $hold_slack >= $eco_hold_target && $slew_pins == 0 && ![llength $clock_over]} {
   puts "MIB-ECO pass $eco_pass: nothing to mend"
-  if {![file exists $reports/${eco_in}_drc.rpt]} { fail_stage "missing $reports/${eco_in}_drc.rpt" }
-  file copy -force $reports/${eco_in}_drc.rpt $reports/${eco_out}_drc.rpt
   check_status_masks
   check_clock_sites 1
   write_db $build/$eco_out.odb

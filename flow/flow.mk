@@ -98,12 +98,8 @@ $(MIB_BUILD)/%/6_3_eco.odb: $(MIB_BUILD)/%/6_2_route.odb $(MIB_ROOT)/flow/eco_ti
 	$(call mib_openroad,$*,eco_timing,6_3_eco_1,$(mib_two_corners) MIB_ECO_PASS=1)
 	$(call mib_openroad,$*,eco_timing,6_3_eco,$(mib_two_corners) MIB_ECO_PASS=2)
 
-# Nets that the router's last report marks are routed afresh.
-$(MIB_BUILD)/%/6_4_clean.odb: $(MIB_BUILD)/%/6_3_eco.odb $(MIB_ROOT)/flow/route_clean.tcl $(mib_common)
-	$(call mib_openroad,$*,route_clean,6_4_clean)
-
 $(MIB_BUILD)/%/final.odb $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/final.v $(MIB_BUILD)/%/final.spef: \
-		$(MIB_BUILD)/%/6_4_clean.odb $(MIB_ROOT)/flow/finish.tcl $(mib_common)
+		$(MIB_BUILD)/%/6_3_eco.odb $(MIB_ROOT)/flow/finish.tcl $(mib_common)
 	$(call mib_openroad,$*,finish,6_4_finish,MIB_ROUTED=$<)
 
 # ----------------------------------------------------------------------
@@ -190,7 +186,7 @@ $(MIB_BUILD)/%/placed.png: $(MIB_BUILD)/%/4_place.odb $(MIB_ROOT)/flow/image.tcl
 mib_stages := $(MIB_BUILD)/%/synth.v $(MIB_BUILD)/%/2_floorplan.odb $(MIB_BUILD)/%/3_pdn.odb \
 	$(MIB_BUILD)/%/4_1_global.odb $(MIB_BUILD)/%/4_2_repair.odb $(MIB_BUILD)/%/4_place.odb \
 	$(MIB_BUILD)/%/5_1_scan.odb $(MIB_BUILD)/%/5_2_cts.odb $(MIB_BUILD)/%/5_3_repair.odb \
-	$(MIB_BUILD)/%/6_1_grt.odb $(MIB_BUILD)/%/6_2_route.odb $(MIB_BUILD)/%/6_3_eco.odb $(MIB_BUILD)/%/6_4_clean.odb \
+	$(MIB_BUILD)/%/6_1_grt.odb $(MIB_BUILD)/%/6_2_route.odb $(MIB_BUILD)/%/6_3_eco.odb \
 	$(MIB_BUILD)/%/final.odb $(MIB_BUILD)/%/final.def $(MIB_BUILD)/%/final.v $(MIB_BUILD)/%/final.spef \
 	$(MIB_BUILD)/%/final.gds $(MIB_BUILD)/%/klayout.lyt
 .NOTINTERMEDIATE: $(mib_stages)

@@ -52,7 +52,6 @@ set grt_setup_margin      10
 set eco_hold_target       12
 set eco_hold_margin       16
 set eco_route_rounds      4
-set clean_route_rounds    3
 
 # Filler and decap of every Vt in use, so that each implant row is filled.
 set fill_cells {}

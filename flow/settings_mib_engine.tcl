@@ -116,7 +116,6 @@ set grt_setup_margin      10
 set eco_hold_target       0
 set eco_hold_margin       5
 set eco_route_rounds      4
-set clean_route_rounds    3
 # The ECO reads the tree's slew on the routed extraction, which the clock
 # slew target also reads, and keeps a few ps under the flow's limit.
 set clock_eco_slew        65
