@@ -122,6 +122,11 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 52   mib_engine  routed, ECO, GDS,     -3.2      -9.4   +1.2    0         0       5,706    Closure of the top's timing and tree
                  sign-off fails
                  setup only
+53   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+53   mib_engine  routed, ECO, GDS,     +11.2     0      +4.9    0         0, 1    5,706    Closure of the top's timing and tree
+                 sign-off fails shift                                     router
+                 setup and one router
+                 marker
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -151,8 +156,15 @@ mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.3
 mib_engine   routed, ECO, GDS     +8.5      0       +5.0    37,273   445    -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
-Run 46, one ``make signoff`` from a clean checkout of e537564, is the
-latest whole run. It built the design with the unit clock gates, whose
+Run 53, one ``make signoff`` from a clean checkout of 2028b41, is the
+latest whole run, the first with shift constraints that time the
+registers behind the clock gates in plain OpenSTA. Its bank passed
+sign-off. Its top met functional setup (+11.2 ps) and hold (+4.9 ps) but
+failed sign-off on setup in shift (-1.877 ns on the two scan_en paths
+into the management side's clock gates) and on one router marker
+(engine_closure.rst, section 23). Run 46, one ``make signoff`` from a
+clean checkout of e537564, was the first whole run with the unit clock
+gates. It built the design with the unit clock gates, whose
 bank passed again and whose top failed two sign-off items and three own
 targets (engine_closure.rst, section 17). The table above keeps run 42,
 the signed-off state. Run 47 took the later flow changes to global route

@@ -787,3 +787,88 @@ the idle power record expected. The bank stays at 12.5%. The whole run
 took 17,638 s and ended with ``make`` failing on the top's sign-off and
 on the three own checks above.
 
+
+23 Run 53: shift constraints
+============================
+
+The shift constraints held ``scan_en`` at 1 on its port. OpenSTA passes
+no clock edge through an ICG whose SE pin is held at 1, so a plain
+OpenSTA session with these files, as the flow's final reports and the
+hand-off SDC give it, timed the registers behind the clock gates in the
+functional mode only. On run 53's layout, 797b092's shift constraints
+leave 7,267 of the bank's 10,464 register and SRAM data pins and 15,346
+of the top's 23,627 without a setup check. Sign-off itself times the
+registers behind such a gate: on the same databases its shift items with
+797b092's files read the same worst hold paths, inside the combiners'
+gated slots, as with the new ones, so the shift items of runs 42 to 52
+covered them.
+
+The case now holds the scan flops' SE pins, and the clock gates' test
+enables are free (2028b41). An open gate delays the clock as it does in
+shift, and ``scan_en`` is timed to each gate's SE pin. The hand-off
+writer matches the mode's case by the variable that names its pins, and
+the flat timing check reads the case from the constraints. The project's
+check ``make targets-mode-bank targets-mode-engine`` counts the data
+pins that case analysis leaves free and have no setup slack.
+
+========================  ===================  ===================
+Data pins without setup   797b092's files      2028b41's files
+check, run 53's layout
+========================  ===================  ===================
+mib_bank, func            0 of 10,464          0 of 10,464
+mib_bank, shift           7,267 of 10,464      0 of 10,464
+mib_engine, func          0 of 23,627          0 of 23,627
+mib_engine, shift         15,346 of 23,627     0 of 23,627
+========================  ===================  ===================
+
+The hand-off views of run 53 (``make handoff-bank handoff-engine`` with
+``HANDOFF_RUN_*=53``) read back as their sources at every corner and
+port (648 slacks for the bank's shift file, 1,842 for the top's), and
+the same check passes on the written ``func`` and ``shift`` files of
+both levels.
+
+Run 53 is one ``make -j2 JOBS=6 signoff`` from a clean clone of
+2028b41 (14,158 s). The bank gave ``SIGNOFF PASS`` with 27 checks, at
++12.6 ps of setup and +14.7 ps of hold in the functional mode and
++6,485.7 ps and +14.7 ps in shift. The top's flow read +9.0 ps of setup
+and +5.0 ps of hold at global route. Detailed route took 51 minutes,
+peaked at 39.9 GB and ended with two router markers, M3 spacing from
+``net3805`` and ``net3720``, repeater nets of ``scan_en``, to VSS bars of
+the grid. The ECO's first pass edited 159 cells and rerouted 286 nets
+(1,506 s) and left +11.2 ps of setup and -0.5 ps of hold; the second
+edited 21 cells and rerouted 12 nets (1,193 s) and left +11.2 ps and
++4.9 ps. The first pass cleared ``net3805``; ``net3720`` stayed.
+
+The top's sign-off passed 26 checks and failed two:
+
+- slack: setup in shift misses by 1.877 ns at SS (1.668 at TT, 1.555 at
+  FF) on 2 of 15,668 endpoints, ``scan_en`` to the SE pins of the
+  management side's request and response clock gates. ``scan_en`` is
+  timed against clk with its 2 ns budget, so these two paths cross into
+  mgmt_clk under the 1 ns bound that the crossings take. Functional setup
+  is +11.2 ps at SS and hold +4.9 ps at FF in both modes, which leaves
+  run 52's setup row with nothing under it.
+- routing: the ``net3720`` marker. The KLayout deck passes.
+
+Two other forms of the shift constraints were read on run 53's top with
+``signoff run --only``. False paths from each clock through ``scan_en``
+to the other clock's gates fail constrained (crossings/shift: no bound)
+and exceptions (matched no path). ``scan_en`` without an input delay,
+bounded by 1 ns from its pin as the resets are, misses by 0.576 ns at SS
+on 75 gates, since it runs through a chain of 15 BUFx24 repeaters to
+1.51 ns. Both stay out, and the miss stands in signoff/pending.
+
+A route clean-up stage after the ECO (5ff8b7b, reverted in b2f97cf)
+rerouted ``net3720`` afresh, then moved the nearest flop by 1.35 um, then
+the driving BUFx24, each with a new route of the top (about 8 minutes
+each): the marker came back at 56.529 146.094 um every time. The
+marker stands in signoff/pending.
+
+The project's own checks on run 53: flat timing meets SS and TT in the
+functional mode and misses hold at FF by 1.6 ps in both modes on the hop
+from ``u_bank3/delta_credit`` to ``u_crossbar/g_output[3].u_output/bank_up``;
+in shift it misses setup on the two ``scan_en`` paths above. The clock
+tree slew target has one pin over, 70.8 ps at SS at the same repeater
+input as in run 52. Idle power reads 16.8% for the engine and 20.7% for
+the top alone, the bank 12.5%. SLVT share 2.18% at the top, scan shift
+passes on all 20 chains, channels 11.976 um, read latency 6 cycles.

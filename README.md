@@ -20,10 +20,15 @@ below). Flat timing across both levels passes in both modes at SS, TT and
 FF. Two of the project's own targets are missed: the idle power (25.7% of
 the workload's for the engine, 38.4% for the top alone, against 15%) and
 the flow's own 70 ps limit on the slew at every clock tree pin (8 of 9,989
-pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps). The main
-branch has moved on for both targets. Its last whole run (run 52) gave
-`SIGNOFF PASS` at the bank and failed the top only on setup, by 3.2 ps
-on 5 endpoints (section "After release 1.0").
+pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps). Release
+1.0's shift constraints hold `scan_en` at 1 on its port, so a plain
+OpenSTA session with them, such as a reader of the hand-off SDC, times
+the registers behind the clock gates in the functional mode only.
+Sign-off times them itself. The main branch holds the scan flops' SE
+pins instead. Its last whole run (run 53) gave `SIGNOFF PASS` at the bank
+and failed the top on setup in shift, on the two `scan_en` paths into
+the management side's clock gates, and on one router marker (section
+"After release 1.0").
 
 ## Targets and results
 
@@ -62,6 +67,7 @@ files made it, where the run was made from committed files.
 | Idle power, mib_engine | 15% of the workload's | missed: 25.7% for the engine (idle 5.170 mW, workload 20.130 mW, TT), 38.4% for the top alone | make targets-power-engine on run 42 |
 | SLVT share | 25% of cells | mib_bank 0.08%, mib_engine 1.19% | make targets-slvt-* on run 42 |
 | Plain channels | 12 um | 11.976 um | make targets-channels on run 42 |
+| Setup check at every register and SRAM data pin that case analysis leaves free | both modes, both levels | met on the main branch (run 53, 2028b41); release 1.0's shift constraints leave 7,267 of 10,464 (bank) and 15,346 of 23,627 (top) without one in plain OpenSTA | make targets-mode-bank targets-mode-engine on run 53 |
 | Scan shift through every chain | every chain | 4 of 782 (bank), 16 of 782, 3 of 2,386 and 1 of 77 (top) | make targets-scan-* on run 42 |
 
 SRAM-based figures rest on the kit's typical-only SRAM views and are
@@ -91,12 +97,19 @@ Open, with each item's best figure and cause in signoff/pending:
   at 70.8 to 93.7 ps. In run 46, 24 pins, worst 122.5 ps. With the
   repeater rows and repeated branches, run 52 has one pin over, at 70.4
   ps.
-- Flat timing across both levels: hold at FF -0.2 ps on the hop from
-  bank 3's response data into the register port (run 52).
-- The top's sign-off at the current RTL: run 52 passes every check but
-  setup at SS, which misses by 3.2 ps on 5 endpoints of combiner 2's
-  class 12 slot, where the ECO's setup repair stops with RSZ-0075. Run
-  46's clock-pin slew and port buffer slew items pass in run 52.
+- Setup in shift at the top: -1.877 ns at SS on the two `scan_en`
+  paths into the management side's request and response clock gates
+  (run 53). Timed against clk with its 2 ns budget, `scan_en` crosses
+  into mgmt_clk there under the 1 ns bound that the crossings take.
+  Sign-off refuses false paths on them, and a 1 ns bound from the pin
+  misses by 0.576 ns on 75 gates behind the chain of repeaters that
+  carries `scan_en`.
+- One router marker at the top (run 53): M3 spacing between a repeater
+  net of `scan_en` and a VSS bar of the grid. Rerouting the net and
+  moving the nearest cells left it in place.
+- Flat timing across both levels: hold at FF -1.6 ps on the hop from
+  bank 3's credit into the crossbar (run 53; run 52: -0.2 ps on a
+  response bit), and the shift setup miss above.
 
 runs/mutants.rst lists the surviving mutants.
 
@@ -177,8 +190,23 @@ same -3.2 ps. Of the project's own checks, flat timing missed hold at FF
 by 0.2 ps on one bank hop, and the slew at every clock tree pin missed
 70 ps at SS on one pin of 10,433, by 0.4 ps. Idle power reads 16.8% for
 the engine and 20.8% for the top alone, the repeaters and port leaves
-adding about 0.19 mW at idle. The figures in the table above remain release 1.0's,
-which is the signed-off state; the open items stand in signoff/pending.
+adding about 0.19 mW at idle.
+
+Run 53, one `make -j2 JOBS=6 signoff` from a clean clone of 2028b41, is
+the first whole run with shift constraints that hold the scan flops' SE
+pins and leave the clock gates' test enables free, so that a plain
+OpenSTA session times every register behind a gate in shift
+(runs/engine_closure.rst, section 23). The bank gave `SIGNOFF PASS`
+again, with +6,485.7 ps of setup and +14.7 ps of hold in shift. The
+top met functional setup at SS (+11.2 ps, where run 52 missed by 3.2
+ps) and hold at FF (+4.9 ps) in both modes, and failed sign-off on two
+items: setup in shift on the two `scan_en` paths into the management
+side's clock gates (-1.877 ns at SS) and one router marker, an M3
+spacing to a VSS bar of the grid, which the KLayout deck passes. The
+hand-off views of run 53 read back as their sources, and every register
+and SRAM data pin has a setup check in both modes at both levels. The
+figures in the table above remain release 1.0's, which is the
+signed-off state; the open items stand in signoff/pending.
 
 ## Tools
 
