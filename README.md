@@ -204,7 +204,9 @@ items: setup in shift on the two `scan_en` paths into the management
 side's clock gates (-1.877 ns at SS) and one router marker, an M3
 spacing to a VSS bar of the grid, which the KLayout deck passes. The
 hand-off views of run 53 read back as their sources, and every register
-and SRAM data pin has a setup check in both modes at both levels. The
+and SRAM data pin has a setup check in both modes at both levels. Run
+53's routed top is pictured in runs/images/mib_engine_routed_run53.png
+(flow/image.tcl on its final database, cut to 32 colours). The
 figures in the table above remain release 1.0's, which is the
 signed-off state; the open items stand in signoff/pending.
 
