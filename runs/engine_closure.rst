@@ -862,7 +862,9 @@ A route clean-up stage after the ECO (5ff8b7b, reverted in b2f97cf)
 rerouted ``net3720`` afresh, then moved the nearest flop by 1.35 um, then
 the driving BUFx24, each with a new route of the top (about 8 minutes
 each): the marker came back at 56.529 146.094 um every time. The
-marker stands in signoff/pending.
+marker stands in signoff/pending. With the committed rows, ``signoff
+run --only slack,routing`` on run 53's top reads ``OPEN`` for both
+checks, with nothing left under run 52's setup row, which is removed.
 
 The project's own checks on run 53: flat timing meets SS and TT in the
 functional mode and misses hold at FF by 1.6 ps in both modes on the hop
