@@ -13,7 +13,7 @@ module mib_engine_tb;
   // Sizes
   // ---------------------------------------------------------------
   localparam int STREAM_COUNT  = 16;
-  localparam int VECTORS_MAX   = 2048;
+  localparam int VECTORS_MAX   = 4096;
   localparam int CASE_WORDS    = 32768;
   localparam int COUNTERS      = 1024;
   localparam int FRAME_CYCLES  = 168;        // 25 vectors at 6.72 cycles
@@ -75,6 +75,7 @@ module mib_engine_tb;
   real    core_period;
   real    mgmt_period;
   real    mgmt_offset;
+  real    mgmt_shift;
   int     errors;
   longint watchdog_cycles;
 
@@ -124,7 +125,6 @@ module mib_engine_tb;
   logic [55:0] cleared        [0:COUNTERS-1];
   logic [55:0] prefix_sum     [0:COUNTERS-1];
   int          prefix_count   [0:COUNTERS-1];
-  logic [55:0] prior_value    [0:COUNTERS-1];
   bit          use_file_totals;
 
   // ---------------------------------------------------------------
@@ -244,6 +244,22 @@ module mib_engine_tb;
     prefix_sum[counter]   = sum;
     prefix_count[counter] = count;
     return 1'b1;
+  endfunction
+
+  // Values that a read of the counter can return at this point
+  function automatic void readable_values(int counter, output logic [55:0] values [$]);
+    logic [55:0] sum;
+    int          row;
+    int          taken;
+
+    row    = (counter / 16) % 16;
+    taken  = stream_next[row] - stream_epoch[row];
+    sum    = prefix_sum[counter];
+    values = {sum - cleared[counter]};
+    for (int count = prefix_count[counter]; count < taken; count++) begin
+      sum = sum + increment_of(stream_vector[row][stream_epoch[row] + count], counter / 256, counter % 16);
+      values.push_back(sum - cleared[counter]);
+    end
   endfunction
 
   function automatic void ledger_reset();
@@ -380,16 +396,25 @@ module mib_engine_tb;
   endtask
 
   // The offset keeps mgmt_clk edges away from clk edges. A drifting
-  // period walks the phase through every clk position.
+  // period walks the phase through every clk position, and a shift
+  // stretches one high phase to step it.
   task automatic run_mgmt_clock();
     #(mgmt_offset);
     forever begin
       #(mgmt_period / 2.0);
       mgmt_clk   = 1'b1;
       mgmt_cycle = mgmt_cycle + 1;
-      #(mgmt_period / 2.0);
+      #(mgmt_period / 2.0 + mgmt_shift);
+      mgmt_shift = 0.0;
       mgmt_clk   = 1'b0;
     end
+  endtask
+
+  // Called with the register port idle.
+  task automatic shift_mgmt_clock(real shift);
+    @(negedge mgmt_clk);
+    mgmt_shift = shift;
+    repeat (2) @(negedge mgmt_clk);
   endtask
 
   task automatic run_watchdog();
@@ -565,8 +590,6 @@ module mib_engine_tb;
 
   task automatic core_reset(int low_cycles);
     @(negedge clk);
-    for (int counter = 0; counter < COUNTERS; counter++)
-      prior_value[counter] = current_value(counter);
     rst_n     = 1'b0;
     reset_a   = cycle + 1;
     reset_r   = -1;
@@ -1486,19 +1509,43 @@ module mib_engine_tb;
     final_readout(5, 5);
   endtask
 
-  // Core reset of minimum length while a register access is in flight.
-  task automatic core_reset_in_access(int delay_ns, bit must_be_zero, int bank);
+  // Core reset of minimum length, its edge A the first after offset clk
+  // falling edges from the raise of a request that the host holds across
+  // it. With refill set, the first batches since the last reset reach the
+  // banks before the request, and the slot read is one that the first
+  // vector since that reset increments, so that a response captured
+  // before this reset is seldom zero.
+  task automatic core_reset_in_access(input  int          offset,
+                                      input  bit          clear,
+                                      input  int          bank,
+                                      input  bit          refill,
+                                      output bit          captured,
+                                      output logic [55:0] data);
+    int          row;
+    int          slot;
+    int          counter;
     logic [11:0] address;
-    bit          clear;
-    logic [55:0] data;
     bit          error;
     longint      ack_edge;
     realtime     ack_time;
-    int          counter;
+    logic [55:0] readable [$];
+    bit          found;
+    string       kind;
 
-    address = address_of(bank, $urandom_range(15), $urandom_range(SLOTS - 1));
-    clear   = bank[0];
-    counter = counter_of(bank, address[9:4], address[3:0]);
+    while (refill && cycle < up_cycle + 88)
+      @(negedge clk);
+
+    row  = $urandom_range(15);
+    slot = 0;
+    if (stream_next[row] > stream_epoch[row]) begin
+      slot = $urandom_range(SLOTS - 1);
+      for (int step = 0; step < SLOTS && increment_of(stream_vector[row][stream_epoch[row]], bank, slot) == '0; step++)
+        slot = (slot + 1) % SLOTS;
+    end
+    counter = counter_of(bank, row, slot);
+    address = address_of(bank, row, slot);
+    kind    = clear ? "read with clear" : "read";
+
     @(negedge mgmt_clk);
     host_idle_time = $realtime;
     fork
@@ -1507,18 +1554,81 @@ module mib_engine_tb;
         ack_time = $realtime;
       end
       begin
-        #(delay_ns);
+        repeat (offset) @(negedge clk);
+        readable_values(counter, readable);
         core_reset(4);
       end
     join
-    if (must_be_zero) begin
-      if (data != '0 || error)
-        fail($sformatf("request held across the core reset read %0d error %0d", data, error));
-      if (ack_time < edge_ns(reset_r + 76))
-        fail("request held across the core reset acknowledged before the core side took requests");
-    end else if (error || (data != '0 && data > prior_value[counter]))
-      fail($sformatf("request %0d ns before the core reset read %0d error %0d, at most %0d",
-                     delay_ns, data, error, prior_value[counter]));
+
+    // Response from before the reset, or zero once the core side takes requests
+    captured = ack_time < edge_ns(reset_r + 70);
+    found    = 1'b0;
+    foreach (readable[index])
+      found = found || data == readable[index];
+    if (error || (captured && !found) || (!captured && (data != '0 || ack_time < edge_ns(reset_r + 76))))
+      fail($sformatf("%s of %03x held across a core reset at A %0d, offset %0d (R %0d): read %0d error %0d, reg_ack seen at %0.3f ns",
+                     kind, address, reset_a, offset, reset_r, data, error, ack_time));
+
+    // Room for a second reg_ack
+    while (cycle < up_cycle + 48)
+      @(negedge clk);
+    if (ack_request != host_request_id || ack_count != 1)
+      fail($sformatf("%0d reg_ack for the request held across the core reset at A %0d",
+                     (ack_request == host_request_id) ? ack_count : 0, reset_a));
+  endtask
+
+  // Sweeps the core reset over every clk cycle of an access at the present
+  // mgmt_clk phase, from the raise of reg_req to the return of the done
+  // level, for a read and a read with clear.
+  task automatic core_reset_sweep();
+    logic [11:0] address;
+    logic [55:0] data;
+    bit          error;
+    longint      raise_edge;
+    longint      ack_edge;
+    realtime     phase;
+    int          span;
+    bit          captured;
+    bit          refill;
+    int          kept;
+    int          nonzero;
+    int          served;
+
+    // Access length at this phase
+    address = random_address(3);
+    @(posedge mgmt_clk);
+    phase = $realtime - edge_ns(cycle);
+    @(negedge mgmt_clk);
+    host_idle_time = $realtime;
+    raise_edge     = mgmt_cycle + 1;
+    reg_access(address, 1'b0, data, error, ack_edge, 0);
+    check_count(address, 1'b0, data, error);
+
+    // The raise is half a mgmt_clk cycle before edge S, and the done level
+    // is low again two edges after reg_ack rises.
+    span = int'($ceil((ack_edge - raise_edge + 2.5) * mgmt_period / core_period));
+
+    // Offsets run down. Once a reset comes before the capture, so do the
+    // rest, and their counters need no refill.
+    kept    = 0;
+    nonzero = 0;
+    served  = 0;
+    for (int clear = 0; clear < 2; clear++) begin
+      refill = 1'b1;
+      for (int offset = span; offset >= 0; offset--) begin
+        core_reset_in_access(offset, clear, (offset + clear) % 4, refill, captured, data);
+        if (captured) begin
+          kept    = kept + 1;
+          nonzero = nonzero + (data != '0);
+        end else
+          served = served + 1;
+        refill = captured;
+      end
+    end
+    $display("core reset sweep, mgmt_clk %0.3f ns after clk: 2 x %0d resets, %0d responses captured before the reset (%0d nonzero), %0d served after it",
+             phase, span + 1, kept, nonzero, served);
+    if (nonzero == 0 || served == 0)
+      fail("core reset sweep did not reach both outcomes");
   endtask
 
   // Request raised in the first mgmt_clk cycle after rst_n rises.
@@ -1542,18 +1652,19 @@ module mib_engine_tb;
     join
   endtask
 
+  // Three sweeps, each at a mgmt_clk phase a third of a clk period on
+  // from the last.
   task automatic test_reset_core();
-    int delays [0:3] = '{0, 6, 14, 24};
-
     clear_streams();
-    generate_traffic(0, 15, 900);
+    generate_traffic(0, 15, 4000);
     power_up(16, 10);
     start_traffic(up_cycle);
     start_polling(-1, 25);
     idle(500);
-    for (int index = 0; index < 4; index++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       stop_polling();
-      core_reset_in_access(delays[index], index == 0, index);
+      core_reset_sweep();
+      shift_mgmt_clock(core_period / 3.0);
       start_polling(-1, 25);
       idle(400);
     end
@@ -1953,6 +2064,7 @@ module mib_engine_tb;
       core_period = 1.0;
     mgmt_period     = 4.0;
     mgmt_offset     = 1.37;
+    mgmt_shift      = 0.0;
     watchdog_cycles = 150000;
     // The poison sweep alone reads about 3,500 counters
     if (test_name == "ecc_double")
