@@ -142,30 +142,55 @@ proc next_size {master} {
 # in its family, or at the top of its ladder given a twin where twins
 # are asked for (1), or relieved by its twin (rebalance). All nets are
 # read before any is changed.
+# With a register limit, a net is also over where one of its register
+# clock pins sees more than that limit.
 # Returns the number of drivers changed.
-proc clock_nets_over {limit} {
+proc clock_nets_over {limit {register_limit ""}} {
   set over {}
   foreach net [clock_tree_nets] {
     set driver ""
     set worst 0.0
+    set worst_register 0.0
     foreach iterm [$net getITerms] {
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL"} continue
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } else {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {[get_property $pin is_register_clock]} { set worst_register [expr {max($worst_register, $slew)}] }
       }
     }
     # The clock port repeaters keep their sites.
     if {$driver ne "" && [$driver getPlacementStatus] in {FIRM LOCKED}} continue
-    if {$worst > $limit && $driver ne ""} { lappend over $net $driver }
+    if {$driver eq ""} continue
+    if {$worst > $limit || ($register_limit ne "" && $worst_register > $register_limit)} {
+      lappend over $net $driver
+      if {$register_limit ne ""} {
+        puts [format "MIB-CLOCK %s (%s): %.1f ps, register clock pins %.1f ps" [$net getName] \
+          [[$driver getMaster] getName] $worst $worst_register]
+      }
+    }
   }
   return $over
 }
 
-proc strengthen_round {limit round {twins 1}} {
-  set over [clock_nets_over $limit]
+# A leaf: a net whose loads include no buffer or inverter of the tree.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+# In rebalance mode a driver at the top of its ladder is relieved by its
+# twin; a leaf buffer that has no twin and is none, and whose net is
+# over the register limit, gets one (split_tree_net). Its net above
+# gains one load beside the driver, where a twin higher in the tree
+# lengthened the nets above it (run 54).
+proc strengthen_round {limit round {twins 1} {register_limit ""}} {
+  set over [clock_nets_over $limit $register_limit]
   set sized 0
   set split 0
   foreach {net driver} $over {
@@ -174,12 +199,19 @@ proc strengthen_round {limit round {twins 1}} {
       $driver swapMaster [[ord::get_db] findMaster $bigger]
       incr sized
     } elseif {$twins eq "rebalance"} {
-      incr split [rebalance_twin_net $net $driver]
+      set moved [rebalance_twin_net $net $driver]
+      if {!$moved && $register_limit ne "" && [leaf_net $net] && [string match BUF* [[$driver getMaster] getName]]} {
+        if {[split_tree_net $net $driver]} {
+          lappend ::clock_rebalanced $driver [[ord::get_db_block] findInst [$driver getName]_twin]
+          set moved 1
+        }
+      }
+      incr split $moved
     } elseif {$twins && [string match BUF* [[$driver getMaster] getName]]} {
       incr split [split_tree_net $net $driver]
     }
   }
-  puts "MIB-CLOCK round $round: [expr {[llength $over] / 2}] tree nets over $limit ps, $sized drivers sized up, $split split"
+  puts "MIB-CLOCK round $round: [expr {[llength $over] / 2}] tree nets over $limit ps[expr {$register_limit eq "" ? "" : " or $register_limit ps at a register clock pin"}], $sized drivers sized up, $split split"
   return [expr {$sized + $split}]
 }
 

@@ -48,8 +48,9 @@ puts [format "MIB-ECO pass %d before: setup %.1f ps, hold %.1f ps, %d pins over 
 source flow/clock_tree.tcl
 set clock_over {}
 if {$clock_slew_limit ne ""} {
-  set clock_over [clock_nets_over $clock_eco_slew]
-  puts [format "MIB-ECO pass %d before: %d clock tree nets over %.0f ps" $eco_pass [expr {[llength $clock_over] / 2}] $clock_eco_slew]
+  set clock_over [clock_nets_over $clock_eco_slew $clock_eco_register_slew]
+  puts [format "MIB-ECO pass %d before: %d clock tree nets over %.0f ps or %.0f ps at a register clock pin" \
+    $eco_pass [expr {[llength $clock_over] / 2}] $clock_eco_slew $clock_eco_register_slew]
 }
 
 # ----------------------------------------------------------------------
@@ -122,14 +123,16 @@ global_route -start_incremental
 
 # Tree drivers first, each one size up, or at the top of its ladder
 # relieved by its twin (clock_tree.tcl, rebalance_twin_net). A new twin
-# here would lengthen the net above it: in run 54 a twin for the 70.8 ps
-# net took the net above to 73.1 ps, whose own twin in the second pass
-# left combiner 3's move gate driving 23.6 fF at 154 ps.
+# higher in the tree would lengthen the net above it: in run 54 a twin
+# for the 70.8 ps net took the net above to 73.1 ps, whose own twin in
+# the second pass left combiner 3's move gate driving 23.6 fF at 154 ps.
+# Only a leaf buffer whose register clock pins are over their limit, and
+# that has no twin, gets one (strengthen_round).
 set clock_drivers {}
 set ::clock_rebalanced {}
 if {[llength $clock_over]} {
   foreach {net driver} $clock_over { lappend clock_drivers [$driver getName] }
-  strengthen_round $clock_eco_slew $eco_pass rebalance
+  strengthen_round $clock_eco_slew $eco_pass rebalance $clock_eco_register_slew
   foreach inst $::clock_rebalanced { lappend clock_drivers [$inst getName] }
 }
 

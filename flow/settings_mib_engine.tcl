@@ -119,6 +119,12 @@ set eco_route_rounds      4
 # The ECO reads the tree's slew on the routed extraction, which the clock
 # slew target also reads, and keeps a few ps under the flow's limit.
 set clock_eco_slew        65
+# Sign-off holds register clock pins to 60 ps at TT. On a leaf's long
+# wire the slew is the wire's more than the driver's, so SS reads only
+# about 5% over TT: the combiner 3 leaf that missed at 62.2 ps at TT
+# read 65.5 ps at SS. Register clock pins are held to a tighter limit
+# at SS, which leaves margin for the layout to change between runs.
+set clock_eco_register_slew 55
 
 # Filler and decap of every Vt in use, so that each implant row is filled.
 set fill_cells {}
