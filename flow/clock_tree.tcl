@@ -176,10 +176,15 @@ proc clock_nets_over {limit {register_limit ""}} {
   return $over
 }
 
-# A leaf: a net whose loads include no buffer or inverter of the tree.
+# A leaf: a net whose loads include no buffer or inverter of the tree
+# that drives a load. The tree builder's dummy loads (clkload*) are
+# buffers whose outputs drive nothing, and sit on leaves.
 proc leaf_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { return 0 }
+    }
   }
   return 1
 }
