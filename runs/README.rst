@@ -139,6 +139,13 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 56   mib_engine  second ECO pass on    +3.2      -      +5.1    0         0       -        Closure of the top's timing and tree
                  run 55's first, not
                  signed off
+57   mib_bank    routed, signed off    +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+57   mib_engine  routed, ECO, GDS,     +5.5      0      +3.4    0         0       -        Closure of the top's timing and tree
+                 sign-off fails
+                 clock-pin slew at TT
+58   mib_engine  second ECO pass with  +5.5      -      +3.4    0         0       -        Closure of the top's timing and tree
+                 3f1a79b on run 57's
+                 first, no twin made
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -168,8 +175,16 @@ mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.3
 mib_engine   routed, ECO, GDS     +8.5      0       +5.0    37,273   445    -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
-Run 55, ``make -j2 JOBS=6 signoff`` in a clean clone of 10f5c14 with
-run 53's databases up to the route, is the latest run. Its bank passed
+Run 57, ``make -j2 signoff`` from a clean clone of 158bb90, is the
+latest whole run (engine_closure.rst, section 25). Its bank passed
+sign-off. Its top failed the clock-pin slew at TT: 62.175 ps against 60
+at ``u_combiner3/u_delta/enable[3]``, 7 of 7,235 pins over, in both
+modes; slack stayed open on the listed shift miss alone. Run 58 ran the
+second ECO pass of 3f1a79b on run 57's first pass and made no twin, since
+the leaf's dummy load failed the leaf test (mended in bb0c15b, which no
+routed run has yet read). Run 55, ``make -j2 JOBS=6 signoff`` in a clean
+clone of 10f5c14 with run 53's databases up to the route, was the run
+before. Its bank passed
 sign-off again. Its top has no router marker, meets functional setup
 (+6.0 ps) and hold (+4.6 ps), flat timing in the functional mode and the
 flow's clock tree slew limit, and is open in sign-off only on setup in

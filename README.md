@@ -25,10 +25,11 @@ pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps). Release
 OpenSTA session with them, such as a reader of the hand-off SDC, times
 the registers behind the clock gates in the functional mode only.
 Sign-off times them itself. The main branch holds the scan flops' SE
-pins instead. Its latest run (run 55, the top's ECO from run 53's route)
-gave `SIGNOFF PASS` at the bank, and the top's sign-off is open only on
-setup in shift, on the two `scan_en` paths into the management side's
-clock gates (section "After release 1.0").
+pins instead. Its latest whole run (run 57, `make -j2 signoff` from a
+clean clone of 158bb90) gave `SIGNOFF PASS` at the bank, and the top's
+sign-off fails the clock-pin slew at TT (62.175 ps against 60 on 7 of
+7,235 pins) and is open on setup in shift, on the two `scan_en` paths
+into the management side's clock gates (section "After release 1.0").
 
 ## Targets and results
 
@@ -98,6 +99,17 @@ Open, with each item's best figure and cause in signoff/pending:
   repeater rows and repeated branches, run 52 has one pin over, at 70.4
   ps. Run 55 meets it (66.7 ps at SS) on the main branch, which is not
   signed off.
+- Clock-pin slew at TT at the top, a sign-off item (limit 60 ps): run
+  57, from a clean clone of 158bb90, reads 62.175 ps at
+  `u_combiner3/u_delta/enable[3]`, 7 of 7,235 pins over, in both modes,
+  and the same commit built on two other machines read 67.468 ps at
+  `u_combiner2/u_delta/g_code[3].g_present.u_queue/frames[3]`, 15 pins
+  over. Run 55 passed it only because it restarted from run 53's
+  route. The pins hang on one leaf whose long wire sets the slew, which
+  reads only about 5% more at SS, so the ECO's 65 ps at SS let it pass.
+  The ECO now holds register clock pins to 55 ps at SS and gives a leaf
+  buffer at the top of its ladder a twin (3f1a79b, bb0c15b); no whole
+  run has signed that off (runs/engine_closure.rst, section 25).
 - Setup in shift at the top: -1.877 ns at SS on the two `scan_en`
   paths into the management side's request and response clock gates
   (runs 53 and 55). Timed against clk with its 2 ns budget, `scan_en`
@@ -227,6 +239,17 @@ runs/images/mib_engine_routed_run55.png (flow/image.tcl on its final
 database, cut to 32 colours). The figures in the table above remain
 release 1.0's, which is the signed-off state; the open items stand in
 signoff/pending.
+
+Run 57 is one `make -j2 signoff` from a clean clone of 158bb90
+(runs/engine_closure.rst, section 25). The bank gave `SIGNOFF PASS`
+again. The top met functional setup (+5.5 ps at SS) and hold (+3.4 ps
+at FF), and failed sign-off on the clock-pin slew at TT: 62.175 ps at
+one leaf of combiner 3's unit clock, whose BUFx16f the ECO could not
+size further. The ECO now holds register clock pins to 55 ps at SS and
+gives such a leaf buffer a twin (3f1a79b, bb0c15b). Run 58, the second
+ECO pass of 3f1a79b on run 57's first, made no twin, since the leaf's
+dummy load failed the leaf test; bb0c15b mends that, and on run 57's
+ECO database its round splits the leaf, on the placement estimate only.
 
 runs/eco/ keeps two scripts of run 53's layout that the flow no longer
 runs, outside the build and CI: route_clean.tcl, the route clean-up
