@@ -146,6 +146,9 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 58   mib_engine  second ECO pass with  +5.5      -      +3.4    0         0       -        Closure of the top's timing and tree
                  3f1a79b on run 57's
                  first, no twin made
+59   mib_engine  second ECO pass with  +5.5      -      +3.4    0         -       -        Closure of the top's timing and tree
+                 bb0c15b on run 57's
+                 first, leaf twin made
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -181,8 +184,11 @@ sign-off. Its top failed the clock-pin slew at TT: 62.175 ps against 60
 at ``u_combiner3/u_delta/enable[3]``, 7 of 7,235 pins over, in both
 modes; slack stayed open on the listed shift miss alone. Run 58 ran the
 second ECO pass of 3f1a79b on run 57's first pass and made no twin, since
-the leaf's dummy load failed the leaf test (mended in bb0c15b, which no
-routed run has yet read). Run 55, ``make -j2 JOBS=6 signoff`` in a clean
+the leaf's dummy load failed the leaf test. Run 59 ran that pass with
+bb0c15b: it split the leaf, and on the flow's extraction of the routed
+database (the rules and via resistance that sign-off uses) no register
+clock pin reads over 60 ps at TT (worst 50.3 ps); no whole run has been
+made with it. Run 55, ``make -j2 JOBS=6 signoff`` in a clean
 clone of 10f5c14 with run 53's databases up to the route, was the run
 before. Its bank passed
 sign-off again. Its top has no router marker, meets functional setup

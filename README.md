@@ -108,8 +108,10 @@ Open, with each item's best figure and cause in signoff/pending:
   route. The pins hang on one leaf whose long wire sets the slew, which
   reads only about 5% more at SS, so the ECO's 65 ps at SS let it pass.
   The ECO now holds register clock pins to 55 ps at SS and gives a leaf
-  buffer at the top of its ladder a twin (3f1a79b, bb0c15b); no whole
-  run has signed that off (runs/engine_closure.rst, section 25).
+  buffer at the top of its ladder a twin (3f1a79b, bb0c15b). Its second
+  pass on run 57's first (run 59) leaves no register clock pin over 60
+  ps at TT on the routed extraction (worst 50.3 ps); no whole run has
+  signed that off (runs/engine_closure.rst, section 25).
 - Setup in shift at the top: -1.877 ns at SS on the two `scan_en`
   paths into the management side's request and response clock gates
   (runs 53 and 55). Timed against clk with its 2 ns budget, `scan_en`
@@ -248,8 +250,11 @@ one leaf of combiner 3's unit clock, whose BUFx16f the ECO could not
 size further. The ECO now holds register clock pins to 55 ps at SS and
 gives such a leaf buffer a twin (3f1a79b, bb0c15b). Run 58, the second
 ECO pass of 3f1a79b on run 57's first, made no twin, since the leaf's
-dummy load failed the leaf test; bb0c15b mends that, and on run 57's
-ECO database its round splits the leaf, on the placement estimate only.
+dummy load failed the leaf test. Run 59 ran that pass with bb0c15b: it
+split the leaf, kept setup at +5.5 ps and hold at +3.4 ps, and on its
+routed extraction no register clock pin reads over 60 ps at TT (worst
+50.3 ps). No whole run has been made with it, so the item stays in
+signoff/pending.
 
 runs/eco/ keeps two scripts of run 53's layout that the flow no longer
 runs, outside the build and CI: route_clean.tcl, the route clean-up
