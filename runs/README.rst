@@ -148,7 +148,7 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
                  first, no twin made
 59   mib_engine  second ECO pass with  +5.5      -      +3.4    0         -       -        Closure of the top's timing and tree
                  bb0c15b on run 57's
-                 first, leaf twin made
+                 first, leaf twinned
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
