@@ -149,6 +149,11 @@ Run  Level       Stage reached         WNS (ps)  TNS    Hold    Overflow  DRC   
 59   mib_engine  second ECO pass with  +5.5      -      +3.4    0         -       -        Closure of the top's timing and tree
                  bb0c15b on run 57's
                  first, leaf twinned
+60   mib_bank    run 57's, signed off  +12.6     0      +14.7   0         0       3,806    Closure of the top's timing and tree
+60   mib_engine  ECO from run 57's     +5.5      0      +3.4    0         0       -        Closure of the top's timing and tree
+                 route, GDS, sign-off
+                 open on shift setup
+                 only
 ===  ==========  ====================  ========  =====  ======  ========  ======  =======  =========================================
 
 Run 12 repeated run 11 with the corrected bank views, which changed the
@@ -178,17 +183,18 @@ mib_bank     routed, GDS, views   +12.6     0       +14.7   27,892   21     53.3
 mib_engine   routed, ECO, GDS     +8.5      0       +5.0    37,273   445    -
 ===========  ===================  ========  ======  ======  =======  =====  ================================
 
+Run 60, ``make -j2 signoff`` in a clean clone of e3d453c, is the latest
+run (engine_closure.rst, section 25). It took the bank and the top's
+stages up to the detailed route from run 57, whose inputs are unchanged
+in content, and ran the ECO, the finish stage, both sign-off runs and
+the targets. Its bank passed sign-off. Its top passed the clock-pin slew
+at TT (50.302 ps, 0 of 7,235 pins over) and, with that item's stale
+pending rows removed, read SIGNOFF OPEN on the listed shift miss alone.
 Run 57, ``make -j2 signoff`` from a clean clone of 158bb90, is the
-latest whole run (engine_closure.rst, section 25). Its bank passed
-sign-off. Its top failed the clock-pin slew at TT: 62.175 ps against 60
-at ``u_combiner3/u_delta/enable[3]``, 7 of 7,235 pins over, in both
-modes; slack stayed open on the listed shift miss alone. Run 58 ran the
-second ECO pass of 3f1a79b on run 57's first pass and made no twin, since
-the leaf's dummy load failed the leaf test. Run 59 ran that pass with
-bb0c15b: it split the leaf, and on the flow's extraction of the routed
-database (the rules and via resistance that sign-off uses) no register
-clock pin reads over 60 ps at TT (worst 50.3 ps); no whole run has been
-made with it. Run 55, ``make -j2 JOBS=6 signoff`` in a clean
+latest whole run. Its top failed the clock-pin slew at TT: 62.175 ps
+against 60 at ``u_combiner3/u_delta/enable[3]``, 7 of 7,235 pins over,
+in both modes. Runs 58 and 59 ran the ECO's second pass alone on run
+57's first (section 25). Run 55, ``make -j2 JOBS=6 signoff`` in a clean
 clone of 10f5c14 with run 53's databases up to the route, was the run
 before. Its bank passed
 sign-off again. Its top has no router marker, meets functional setup

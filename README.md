@@ -25,11 +25,13 @@ pins at SS, worst the two trunk inputs at 162.6 and 156.5 ps). Release
 OpenSTA session with them, such as a reader of the hand-off SDC, times
 the registers behind the clock gates in the functional mode only.
 Sign-off times them itself. The main branch holds the scan flops' SE
-pins instead. Its latest whole run (run 57, `make -j2 signoff` from a
-clean clone of 158bb90) gave `SIGNOFF PASS` at the bank, and the top's
-sign-off fails the clock-pin slew at TT (62.175 ps against 60 on 7 of
-7,235 pins) and is open on setup in shift, on the two `scan_en` paths
-into the management side's clock gates (section "After release 1.0").
+pins instead. Its latest run (run 60, `make -j2 signoff` in a clean
+clone of e3d453c, restarted from run 57's databases up to the detailed
+route, whose inputs are unchanged in content) gave `SIGNOFF PASS` at the
+bank, and the top's sign-off, with the stale pending rows of the
+clock-pin slew removed, reads `SIGNOFF OPEN` on setup in shift alone, on
+the two `scan_en` paths into the management side's clock gates (section
+"After release 1.0").
 
 ## Targets and results
 
@@ -99,19 +101,16 @@ Open, with each item's best figure and cause in signoff/pending:
   repeater rows and repeated branches, run 52 has one pin over, at 70.4
   ps. Run 55 meets it (66.7 ps at SS) on the main branch, which is not
   signed off.
-- Clock-pin slew at TT at the top, a sign-off item (limit 60 ps): run
-  57, from a clean clone of 158bb90, reads 62.175 ps at
-  `u_combiner3/u_delta/enable[3]`, 7 of 7,235 pins over, in both modes,
-  and the same commit built on two other machines read 67.468 ps at
-  `u_combiner2/u_delta/g_code[3].g_present.u_queue/frames[3]`, 15 pins
-  over. Run 55 passed it only because it restarted from run 53's
-  route. The pins hang on one leaf whose long wire sets the slew, which
-  reads only about 5% more at SS, so the ECO's 65 ps at SS let it pass.
-  The ECO now holds register clock pins to 55 ps at SS and gives a leaf
-  buffer at the top of its ladder a twin (3f1a79b, bb0c15b). Its second
-  pass on run 57's first (run 59) leaves no register clock pin over 60
-  ps at TT on the routed extraction (worst 50.3 ps); no whole run has
-  signed that off (runs/engine_closure.rst, section 25).
+- Clock-pin slew at TT at the top, a sign-off item (limit 60 ps): met
+  in run 60 (50.302 ps at TT, 0 of 7,235 pins over), which reproduced
+  run 57's route on this machine. A clean checkout of 158bb90 built on
+  two other machines read 67.468 ps, 15 pins over, on a different
+  layout, and no run of the current flow has been made there. The ECO
+  sizes a tree driver one step a pass and gives a leaf buffer a twin
+  only at the top of its ladder, so a leaf that starts two or more
+  sizes below the top with its register clock pins over 55 ps at SS can
+  still be over after the two passes (a weakness by reasoning, not seen
+  in a run). The item has left signoff/pending.
 - Setup in shift at the top: -1.877 ns at SS on the two `scan_en`
   paths into the management side's request and response clock gates
   (runs 53 and 55). Timed against clk with its 2 ns budget, `scan_en`
@@ -254,8 +253,22 @@ dummy load failed the leaf test. Run 59 ran that pass with bb0c15b: it
 split the leaf, kept setup at +5.5 ps and hold at +3.4 ps, and on its
 routed extraction no register clock pin reads over 60 ps at TT (worst
 50.3 ps); `signoff run --only clocks,slack,electrical` on it passed
-clocks (50.302 ps at TT) and electrical. No whole run has been made
-with it, so the item stays in signoff/pending.
+clocks (50.302 ps at TT) and electrical. Run 60 is `make -j2 signoff` in a
+clean clone of e3d453c, with the bank and the top's stages up to the
+detailed route taken from run 57: the commits since 158bb90 change only
+the top's ECO and the records (the changed procedures of
+clock_tree.tcl act only with a register limit, which only the ECO
+gives), so those stages' inputs are the same in content. Its ECO repeated run 57's first pass (206 cells edited) and run
+59's second (the leaf twinned, 17 cells), and left setup at +5.5 ps and
+hold at +3.4 ps. The bank gave `SIGNOFF PASS` (27 checks). The top
+passed clocks (50.302 ps at TT, 0 of 7,235 pins over; port skew 45.1 ps
+at SS), and failed only on the two pending rows of that item, which had
+nothing under them any more. With those rows removed, `signoff run
+signoff/mib_engine.toml` on the same databases gave `SIGNOFF OPEN`, 28
+checks passed, open on slack for the listed shift miss alone. The
+project's targets in run 60 miss only the idle power (16.8% for the
+engine, 20.8% for the top alone) and flat timing in shift, as listed;
+the flow's clock tree slew limit is met (62.1 ps at SS).
 
 runs/eco/ keeps two scripts of run 53's layout that the flow no longer
 runs, outside the build and CI: route_clean.tcl, the route clean-up
