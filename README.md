@@ -176,8 +176,8 @@ buffers on the south outputs, and a tree repair on the routed layout
 (design review R27 to R34). Run 47 took them to global route with no
 overflow, +5.4 ps of setup and +5.1 ps of hold, the trunk ends at 26.5
 and 27.9 ps and the worst tree pin at 54.9 ps at SS on the estimate
-(runs/engine_closure.rst, section 18). No whole run has been made with
-them. They add about 0.25 mW to the idle power, so the idle target needs
+(runs/engine_closure.rst, section 18); run 52, below, is the first
+whole run with them. They add about 0.25 mW to the idle power, so the idle target needs
 the combiners' data gates off the free clock as well, and they delay the
 ready registers to 62.8 ps from the port registers' mean on the
 global-route estimate, over sign-off's 50 ps, until the ready registers'
