@@ -268,7 +268,9 @@ signoff/mib_engine.toml` on the same databases gave `SIGNOFF OPEN`, 28
 checks passed, open on slack for the listed shift miss alone. The
 project's targets in run 60 miss only the idle power (16.8% for the
 engine, 20.8% for the top alone) and flat timing in shift, as listed;
-the flow's clock tree slew limit is met (62.1 ps at SS).
+the flow's clock tree slew limit is met (62.1 ps at SS). Run 60's routed top is pictured in
+runs/images/mib_engine_routed_run60.png (`make build/mib_engine/routed.png`,
+flow/image.tcl on its final database, cut to 32 colours).
 
 runs/eco/ keeps two scripts of run 53's layout that the flow no longer
 runs, outside the build and CI: route_clean.tcl, the route clean-up
