@@ -290,7 +290,7 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (16 to 25 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run, 1,082 s on 571a08b beside two release runs, 1,281 s on 8e135b4 alone, 1,364 s on e0a8185 beside a global-route run, 1,211 s on 97043ba beside a sign-off run, 1,004 s on df5c027 beside a testbench build, 1,491 s on e970f71 beside a sign-off run, 1,923 s on 04a7a28 beside a sign-off run): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
+| `make ci` | the test command (16 to 32 minutes on 15 cores in a clean clone with an empty HOME: 963 s on 6f39497 alone, 1,335 s on 2ff3079 beside a sign-off run, 1,082 s on 571a08b beside two release runs, 1,281 s on 8e135b4 alone, 1,364 s on e0a8185 beside a global-route run, 1,211 s on 97043ba beside a sign-off run, 1,004 s on df5c027 beside a testbench build, 1,491 s on e970f71 beside a sign-off run, 1,923 s on 04a7a28 beside a sign-off run, 1,639 s on faeda9a alone): model tests, case check, four-state run, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bank flow through global placement with its target checks, and `signoff run --early` at both levels |
 | `make bench` | all bench runs on the RTL with Verilator |
 | `make bank-place engine-place` | synthesis and the own stages through detailed placement |
 | `make bank-gds bank-abstract` | the bank through routing, GDS and its per-corner views |
